@@ -30,9 +30,9 @@ driven from a register. The ports are listed in the following table.
 ============== ===== ====== ======== =============================================
 Port           Dir   Width  Clock    Function
 ============== ===== ====== ======== =============================================
-clk            in    1      ,        Core clock, 115 MHz
+clk            in    1      none     Core clock, 115 MHz
 rst_n          in    1      async    Core reset, active low
-reg_clk        in    1      ,        Register clock, 25 MHz, asynchronous to clk
+reg_clk        in    1      none     Register clock, 25 MHz, asynchronous to clk
 reg_rst_n      in    1      async    Register port reset, active low
 rx_valid       in    1      clk      Received sample strobe
 rx_i, rx_q     in    10     clk      Received sample, two's complement
@@ -48,10 +48,10 @@ reg_addr       in    8      reg_clk  Register word address
 reg_wdata      in    32     reg_clk  Write data
 reg_ack        out   1      reg_clk  Register acknowledge
 reg_rdata      out   32     reg_clk  Read data, valid while reg_ack is high
-scan_mode      in    1      ,        Test mode, 0 in operation
-scan_en        in    1      ,        Scan shift enable, 0 in operation
-scan_in        in    8      ,        Scan chain inputs
-scan_out       out   8      ,        Scan chain outputs
+scan_mode      in    1      none     Test mode, 0 in operation
+scan_en        in    1      none     Scan shift enable, 0 in operation
+scan_in        in    8      none     Scan chain inputs
+scan_out       out   8      none     Scan chain outputs
 ============== ===== ====== ======== =============================================
 
 ``tx_sync`` and ``tx_parity`` are read only in a cycle with ``tx_valid``
@@ -104,8 +104,9 @@ A stream fault is a sample r that is accepted while the canceller is loaded
 and fewer than r + offset + 1 symbols have been accepted in cycles up to and
 including its own. It increments ``STREAM_FAULT_COUNT`` and sets
 ``FLAGS.STREAM``. The canceller tolerates a symbol stream that lags its paired
-samples by up to four symbols, because the bulk delay is at least 16. The
-estimates of samples after a larger lag are not specified.
+samples by up to four symbols, because the bulk delay is at least 16. The estimates of samples after a larger lag are not specified. Neither are the
+estimates that use symbols from before the first symbol accepted after a
+core reset, which the delay line never held.
 
 3.3 Field-sync pattern
 ----------------------
@@ -142,9 +143,10 @@ and -5. The seed scale of section 4.5 assumes those levels.
 ----------------------
 
 A write of ``CMD.START`` while the estimator is idle starts an estimate. The
-lag count L, the field count F and the pairing of the first sync are taken at
-that moment into working registers, so later writes of ``LAG_COUNT`` and
-``FIELD_COUNT`` take effect at the next start. A start while the estimator is
+lag count L and the field count F are copied at that moment into working
+registers, so later writes of ``LAG_COUNT`` and ``FIELD_COUNT`` take effect at
+the next start. The offset is latched later, at the first sync of the
+estimate (section 4.2). A start while the estimator is
 busy is ignored. ``CMD.ABORT`` returns the estimator to idle at once. It does
 not affect the canceller or a load already under way.
 
@@ -303,8 +305,8 @@ A load switches in a new bulk delay, a new offset and the taps held at tap
 master addresses 0 to W - 1, as one step. A load is requested by the
 estimator at the end of an estimate, with its result, or by ``CMD.LOAD``,
 with ``BULK_DELAY`` and the estimator's offset. ``BULK_DELAY`` is clamped to
-16 to 3072, and a clamped value sets ``FLAGS.DELAY_CLAMP``. A load request
-while a load is under way is ignored.
+16 to 3072, and a clamped value sets ``FLAGS.DELAY_CLAMP``. The outcome of a load
+request that meets another load or a snapshot is given in section 6.3.
 
 Let r0 be the first sample accepted after the request reaches the canceller.
 Samples r0 to r0 + 23 pass uncancelled and drive no update. Each increments
@@ -317,11 +319,12 @@ and offset in use. A core reset unloads the canceller.
 ------------
 
 ``CMD.SNAPSHOT`` copies the W working taps, as they are when the copy is
-made, to tap master addresses 0 to W - 1. The copy runs between LMS updates
+made, to tap master addresses 0 to W - 1. A snapshot while the canceller is
+not loaded copies the taps as they are (zero after a core reset). The copy runs between LMS updates
 and takes about W cycles. Each tap is copied whole, but the taps may be
 copied at different sweeps, so a host that needs one consistent set clears
 ``CTRL.ADAPT`` first. ``STATUS.BUSY_SNAP`` is set until the copy ends. A
-snapshot request during a load or a snapshot is ignored.
+snapshot request during a load, a snapshot or seeding is ignored.
 
 5.6 Canceller state
 -------------------
@@ -359,7 +362,7 @@ Address Name                  Type Reset     Content
 ======= ===================== ==== ========= ====================================
 0x00    ID                    RO   see below {16'h4845, LANES[7:0], 8'h01}
 0x01    CTRL                  RW   0         [0] ADAPT, [1] BYPASS
-0x02    CMD                   WO   ,         [0] START, [1] LOAD, [2] SNAPSHOT,
+0x02    CMD                   WO   none      [0] START, [1] LOAD, [2] SNAPSHOT,
                                              [3] ABORT; reads 0
 0x03    STATUS                RO   0         [2:0] EST_STATE, [5:4] CAN_STATE,
                                              [8] DONE, [9] BUSY_LOAD,
@@ -372,11 +375,11 @@ Address Name                  Type Reset     Content
                                              [2] DELAY_CLAMP, [3] PROFILE_SAT,
                                              [4] SEED_SAT, [5] STREAM,
                                              [6] EARLY, [7] SYNC_SKIP
-0x09    EARLY_COUNT           RC   0         [15:0]
-0x0A    UNCANCELLED_COUNT     RC   0         [15:0]
-0x0B    STREAM_FAULT_COUNT    RC   0         [15:0]
-0x0C    SAT_COUNT             RC   0         [15:0]
-0x0D    SYNC_SKIP_COUNT       RC   0         [15:0]
+0x09    EARLY_COUNT           WC   0         [15:0]
+0x0A    UNCANCELLED_COUNT     WC   0         [15:0]
+0x0B    STREAM_FAULT_COUNT    WC   0         [15:0]
+0x0C    SAT_COUNT             WC   0         [15:0]
+0x0D    SYNC_SKIP_COUNT       WC   0         [15:0]
 0x0E    RESULT_DELAY          RO   0         [11:0]
 0x0F    RESULT_ENERGY         RO   0         S(D)[39:8]
 0x10    ACTIVE                RO   0         [11:0] delay, [27:16] offset
@@ -384,16 +387,21 @@ Address Name                  Type Reset     Content
 0x12    EST_SETTINGS          RO   0         [11:0] L, [20:16] F
 0x13    LOAD_SAMPLE           RO   0         [11:0]
 0x20    MEM_ADDR              RW   0         [8:0] word, [15:12] memory
-0x21    MEM_DATA              RW   ,         Memory data, section 6.4
+0x21    MEM_DATA              RW   none      Memory data, section 6.4
 0x22    MEM_DATA_HI           RW   0         [23:0] tap master Q half
 ======= ===================== ==== ========= ====================================
 
-RC counters count up to 65535 and stay there. A write of any value to one
-clears it. A count and a clear in the same cycle leave 0. In ``FLAGS`` a
+The types are RO (read only), RW (read and write), WO (write only), W1C
+(write 1 to clear) and WC (a counter that any write clears). WC counters
+count up to 65535 and stay there, and reading them has no effect. A count
+and a clear in the same cycle leave 0. In ``FLAGS`` a
 write of 1 clears a bit, and a set and a clear in the same cycle leave it
 set. ``STATUS.DONE`` is set when an estimate's load request is made and
-cleared by the next start. ``CMD`` bits may be combined. START is taken
-before LOAD and SNAPSHOT.
+cleared by the next start. ``STATUS.BUSY_LOAD`` is set from the cycle a
+load is accepted until sample r0 + 24 (section 5.4), and
+``STATUS.BUSY_SNAP`` while a snapshot runs. ``CMD`` bits may be combined.
+ABORT is taken first, then START, then LOAD and SNAPSHOT, so START with
+ABORT restarts an estimate.
 
 A core reset returns every register to its reset value.
 
@@ -411,7 +419,8 @@ Case                                                Outcome
 Sample fewer than 10 cycles after the last          Dropped and counted (section 3.1).
 Register access to a memory that a unit is using    The unit goes first. The access is served in the first
                                                     cycle in which the unit does not use that memory, which
-                                                    is at most 1,000 cycles later while the estimator runs
+                                                    is at most 1,000 cycles later while the estimator runs,
+                                                    at most W + 20 cycles later during a load or snapshot,
                                                     and a few cycles otherwise.
 Register read of a memory word that a unit writes   Returns the word as it is in the cycle the read is
                                                     served, which is either side of the unit's write.
@@ -419,8 +428,16 @@ Register write of a memory word that a unit uses    The write is performed whole
                                                     the old or the new word. Writes to the capture or
                                                     profile memory during an estimate, or to the tap master
                                                     during seeding or a load, can change its result.
-Seeding against a snapshot                          A snapshot during seeding is ignored.
-Load against a snapshot                             The later request is ignored.
+Seeding against a snapshot                          A snapshot requested during seeding is ignored. Seeding
+                                                    that starts during a snapshot waits until it ends, so
+                                                    the seeds are written last.
+Load against a snapshot                             A load requested during a snapshot starts when the
+                                                    snapshot ends. A snapshot requested during a load is
+                                                    ignored.
+Load against a load                                 ``CMD.LOAD`` during a load is ignored. The estimator
+                                                    holds its end-of-estimate load until the running load
+                                                    ends, so an estimate is never lost.
+``CMD.LOAD`` during seeding                         Ignored, so a half-written seed set is never loaded.
 Write of LAG_COUNT or FIELD_COUNT while estimating  Takes effect at the next start.
 Write of BULK_DELAY while cancelling                Takes effect at the next ``CMD.LOAD``.
 Write of STEP while adapting                        Takes effect at the next sweep boundary (section 5.3).
@@ -461,7 +478,10 @@ master, and any memory number above 11, reads 0 and ignores writes.
 ========
 
 Both resets are active low, asserted asynchronously and released through a
-two-stage synchronizer in their own clock domain.
+two-stage synchronizer in their own clock domain. Each must last at least one
+period of its own clock, and both clocks must run while the resets are
+asserted at power-up, because the core side of the register handshake is
+cleared synchronously.
 
 A core reset alone (``rst_n``) clears the canceller, the estimator and the
 registers. While it is asserted, and until its release has passed the
@@ -477,6 +497,10 @@ for it, the core completes that access but raises no acknowledge, and it
 takes the next rising request as a new access. The core side of the
 handshake sees the register reset through a synchronizer in the core clock,
 as a synchronous clear, so an access is performed whole or not at all.
+
+After either reset the host rewrites ``MEM_ADDR`` before it uses
+``MEM_DATA``, because a dropped or repeated memory access may or may not
+have advanced it.
 
 After either reset ends, the block accepts a sample, a symbol or a register
 request in the first cycle after the synchronizer releases. The release
