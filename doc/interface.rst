@@ -320,8 +320,8 @@ and offset in use. A core reset unloads the canceller.
 
 ``CMD.SNAPSHOT`` copies the W working taps, as they are when the copy is
 made, to tap master addresses 0 to W - 1. A snapshot while the canceller is
-not loaded copies the taps as they are (zero after a core reset). The copy runs between LMS updates
-and takes about W cycles. Each tap is copied whole, but the taps may be
+not loaded copies the taps as they are (zero after a core reset). The copy runs between LMS updates. It takes about W cycles when
+the LMS is idle and up to one sweep (LANES samples) while it adapts. Each tap is copied whole, but the taps may be
 copied at different sweeps, so a host that needs one consistent set clears
 ``CTRL.ADAPT`` first. ``STATUS.BUSY_SNAP`` is set until the copy ends. A
 snapshot request during a load, a snapshot or seeding is ignored.
@@ -420,8 +420,9 @@ Sample fewer than 10 cycles after the last          Dropped and counted (section
 Register access to a memory that a unit is using    The unit goes first. The access is served in the first
                                                     cycle in which the unit does not use that memory, which
                                                     is at most 1,000 cycles later while the estimator runs,
-                                                    at most W + 20 cycles later during a load or snapshot,
-                                                    and a few cycles otherwise.
+                                                    at most W + 20 cycles later during a load, at most one
+                                                    sweep of LANES samples during a snapshot, and a few
+                                                    cycles otherwise.
 Register read of a memory word that a unit writes   Returns the word as it is in the cycle the read is
                                                     served, which is either side of the unit's write.
 Register write of a memory word that a unit uses    The write is performed whole, and the unit sees either
