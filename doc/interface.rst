@@ -170,8 +170,11 @@ before r_f, which are overwritten before the field completes.
 The field's correlation starts once sample r_f + 4095 is captured. A sync
 symbol that arrives while a field is still being captured or correlated is
 skipped. It increments ``SYNC_SKIP_COUNT`` and sets ``FLAGS.SYNC_SKIP``, and
-the estimator takes the next sync after the field is done. The sync symbols
-are not otherwise checked. A field's parity is the ``tx_parity`` of its own
+the estimator takes the next sync after the field is done. A sync while the
+estimator is idle, searching or seeding is ignored and not counted. The sync
+symbols are not otherwise checked. The paired sample of a later field may
+have been accepted up to four samples before its sync symbol, which the
+capture unit still holds. A field's parity is the ``tx_parity`` of its own
 sync.
 
 The captured value of a sample is its top 8 bits, x(r) = rx >>> 2, for I
