@@ -1,0 +1,235 @@
+# ============================================================================
+# Makefile : hawkmoth_ec from RTL to global placement, and its checks
+# ============================================================================
+
+include tools/tools.mk
+
+DESIGN    := hawkmoth_ec
+BUILD     := build/$(DESIGN)
+ifndef RTL
+RTL       := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+endif
+SDC       := flow/constraints/$(DESIGN).sdc
+SETTINGS  := flow/settings/$(DESIGN).tcl
+SIGNOFF   := signoff/$(DESIGN).toml
+SCRIPTS   := flow/scripts
+
+# Kit views as sign-off reads them: the flow platform's copy where it has one
+KIT        := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM   := $(FLOW_HOME)/platforms/ihp-sg13g2
+MACROS     := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+view        = $(firstword $(wildcard $(PLATFORM)/$(1)) $(KIT)/$(2)/$(1))
+CELL_LIB   := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+MACRO_LIBS := $(foreach macro,$(MACROS),$(call view,lib/$(macro)_slow_1p08V_125C.lib,sg13g2_sram))
+TECH_LEF   := $(PLATFORM)/lef/sg13g2_tech.lef
+CELL_LEF   := $(PLATFORM)/lef/sg13g2_stdcell.lef
+MACRO_LEFS := $(foreach macro,$(MACROS),$(call view,lef/$(macro).lef,sg13g2_sram))
+
+export PDK_ROOT FLOW_HOME
+export TOP            := $(DESIGN)
+export SDC_FILE       := $(SDC)
+export SLOW_CELL_LIB  := $(CELL_LIB)
+export SLOW_MACRO_LIBS := $(MACRO_LIBS)
+export TECH_LEF CELL_LEF MACRO_LEFS SYNTH_THREADS
+
+.PHONY: all synth counts floorplan place early equiv check-floorplan congestion picture \
+        bench ci ci-flow test-checks test-flow-checks check-floorplan-bad clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stage's stamp holds the hashes of its inputs and the commands that run it.
+# It is rewritten only when that content changes, so a stage reruns on new
+# content and never on a new date alone.
+define stamp
+	@mkdir -p $(@D)
+	@{ printf '%s\n' '$(strip $(2))'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+endef
+
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+SYNTH_DIR  := $(BUILD)/synth
+SYNTH_NET  := $(SYNTH_DIR)/$(DESIGN).v
+SYNTH_IN   := design.json $(RTL) $(SDC) $(SYNTH_SCRIPT) tools/tools.mk
+
+$(SYNTH_DIR)/inputs.sha: FORCE
+	$(call stamp,$(SYNTH_IN),$(SYNTH_RUN) $(TOOL_VERSIONS) $(SYNTH_THREADS))
+
+$(SYNTH_NET): $(SYNTH_DIR)/inputs.sha
+	@rm -rf $(SYNTH_DIR)/stages
+	SYNTH_DIR=$(SYNTH_DIR) RTL_FILES="$(RTL)" $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E 'FLOW-040' $(SYNTH_DIR)/synth.log
+
+synth: $(SYNTH_NET)
+
+# Cells by unit of the plan, from a run that keeps the module borders
+COUNT_DIR := $(BUILD)/counts
+
+$(COUNT_DIR)/inputs.sha: FORCE
+	$(call stamp,$(SYNTH_IN) tools/unit_counts.tcl $(SCRIPTS)/unit_counts.py,$(TOOL_VERSIONS))
+
+$(COUNT_DIR)/unit_counts.rst: $(COUNT_DIR)/inputs.sha
+	COUNT_DIR=$(COUNT_DIR) RTL_FILES="$(RTL)" $(SYNTH_TOOL) tools/unit_counts.tcl > $(COUNT_DIR)/counts.log 2>&1 \
+	    || { tail -20 $(COUNT_DIR)/counts.log; exit 1; }
+	python3 $(SCRIPTS)/unit_counts.py $(COUNT_DIR)/by_unit.v $@ $(CELL_LIB) $(MACRO_LIBS)
+
+counts: $(COUNT_DIR)/unit_counts.rst
+
+# ----------------------------------------------------------------------------
+# Floorplan: outline, macros, pins, scan flops, power grid
+# ----------------------------------------------------------------------------
+
+FLOOR_DIR  := $(BUILD)/floorplan
+FLOOR_DB   := $(FLOOR_DIR)/$(DESIGN).odb
+LAYOUT_IN  := $(SDC) $(SETTINGS) $(SCRIPTS)/setup.tcl $(SCRIPTS)/checks.tcl
+FLOOR_IN   := $(SYNTH_NET) $(LAYOUT_IN) $(SCRIPTS)/floorplan.tcl $(SCRIPTS)/macros.tcl \
+              $(SCRIPTS)/pins.tcl $(SCRIPTS)/scan_swap.tcl $(SCRIPTS)/power_grid.tcl
+
+$(FLOOR_DIR)/inputs.sha: $(SYNTH_NET) FORCE
+	$(call stamp,$(FLOOR_IN),$(PNR_RUN) $(TOOL_VERSIONS))
+
+$(FLOOR_DB): $(FLOOR_DIR)/inputs.sha
+	BUILD_DIR=$(FLOOR_DIR) NETLIST=$(SYNTH_NET) $(PNR_RUN) $(SCRIPTS)/floorplan.tcl > $(FLOOR_DIR)/floorplan.log 2>&1 \
+	    || { grep -E 'FLOW FAIL|fault:|ERROR|Error' $(FLOOR_DIR)/floorplan.log | head -40; exit 1; }
+	@grep -E '^(constraints|macros|pins|scan|supplies):' $(FLOOR_DIR)/floorplan.log
+
+floorplan: $(FLOOR_DB)
+
+# ----------------------------------------------------------------------------
+# Placement: global placement, scan stitching, repair, checks in every mode
+# ----------------------------------------------------------------------------
+
+PLACE_DIR  := $(BUILD)/place
+PLACE_DB   := $(PLACE_DIR)/$(DESIGN).odb
+PLACE_DEF  := $(PLACE_DIR)/$(DESIGN).def
+PLACE_NET  := $(PLACE_DIR)/$(DESIGN).v
+PLACE_IN   := $(FLOOR_DB) $(LAYOUT_IN) $(SCRIPTS)/place.tcl $(SCRIPTS)/port_registers.tcl \
+              $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/check_modes.tcl
+
+$(PLACE_DIR)/inputs.sha: $(FLOOR_DB) FORCE
+	$(call stamp,$(PLACE_IN),$(PNR_RUN) $(TOOL_VERSIONS))
+
+$(PLACE_DB) $(PLACE_DEF) $(PLACE_NET) &: $(PLACE_DIR)/inputs.sha
+	BUILD_DIR=$(PLACE_DIR) FLOORPLAN_DB=$(FLOOR_DB) $(PNR_RUN) $(SCRIPTS)/place.tcl > $(PLACE_DIR)/place.log 2>&1 \
+	    || { grep -E 'FLOW FAIL|fault:|ERROR|Error|^  ' $(PLACE_DIR)/place.log | head -40; exit 1; }
+	@for mode in capture shift; do \
+	    BUILD_DIR=$(PLACE_DIR) PLACED_DB=$(PLACE_DB) CHECK_MODE=$$mode $(PNR_RUN) $(SCRIPTS)/check_modes.tcl \
+	        > $(PLACE_DIR)/check_$$mode.log 2>&1 \
+	        || { grep -E 'FLOW FAIL|ERROR|Error|^  ' $(PLACE_DIR)/check_$$mode.log | head -40; rm -f $@; exit 1; }; \
+	    grep '^constraints:' $(PLACE_DIR)/check_$$mode.log; \
+	done
+	@grep -E '^(constraints|macros|scan|supplies|place):' $(PLACE_DIR)/place.log
+
+place: $(PLACE_DB)
+
+# ----------------------------------------------------------------------------
+# Checks after placement
+# ----------------------------------------------------------------------------
+
+EARLY_DIR  := $(BUILD)/early
+
+early: $(PLACE_DEF)
+	$(SIGNOFF_TOOL) run $(SIGNOFF) --early $(PLACE_DEF) --out $(EARLY_DIR) -j $(PNR_THREADS)
+
+EQUIV_DIR  := $(BUILD)/equiv
+
+$(EQUIV_DIR)/inputs.sha: $(PLACE_NET) FORCE
+	$(call stamp,$(RTL) $(PLACE_NET) $(EQUIV_FILES) tools/tools.mk,$(TOOL_VERSIONS))
+
+$(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha
+	@rm -f $@
+	EQUIV_DIR=$(EQUIV_DIR) NETLIST=$(PLACE_NET) STAGES=$(SYNTH_DIR)/stages RTL_FILES="$(RTL)" $(EQUIV_RUN)
+	@touch $@
+
+equiv: $(EQUIV_DIR)/passed
+
+check-floorplan: $(PLACE_DEF)
+	DEF_FILE=$(PLACE_DEF) $(VIEW_RUN) scripts/check_floorplan.tcl
+
+# Global routing trial on a copy: congestion at the macro channels
+ROUTE_DIR  := $(BUILD)/route_trial
+
+$(ROUTE_DIR)/inputs.sha: $(PLACE_DB) FORCE
+	$(call stamp,$(PLACE_DB) $(LAYOUT_IN) $(SCRIPTS)/route_trial.tcl,$(PNR_RUN) $(TOOL_VERSIONS))
+
+$(ROUTE_DIR)/route.rpt: $(ROUTE_DIR)/inputs.sha
+	BUILD_DIR=$(ROUTE_DIR) PLACED_DB=$(PLACE_DB) $(PNR_RUN) $(SCRIPTS)/route_trial.tcl > $(ROUTE_DIR)/route.log 2>&1 \
+	    || { grep -E 'FLOW FAIL|ERROR|Error|^Total |GRT-9011' $(ROUTE_DIR)/route.log | head -40; exit 1; }
+	@grep -E '^Total |GRT-9011' $(ROUTE_DIR)/route.log
+	@cat $@
+
+congestion: $(ROUTE_DIR)/route.rpt
+
+PICTURE    := $(BUILD)/picture/$(DESIGN).png
+
+$(PICTURE): $(PLACE_DEF) $(SCRIPTS)/picture.tcl
+	@mkdir -p $(@D)
+	DEF_FILE=$(PLACE_DEF) IMAGE_FILE=$@ $(VIEW_RUN) $(SCRIPTS)/picture.tcl > $(@D)/picture.log 2>&1
+	@test -s $@
+
+picture: $(PICTURE)
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+bench:
+	$(SIGNOFF_TOOL) run $(SIGNOFF) --only lock,design,bench --out build/signoff/bench
+
+ci-flow: place equiv early check-floorplan
+
+ci: bench ci-flow
+
+# ----------------------------------------------------------------------------
+# Bad inputs
+# ----------------------------------------------------------------------------
+
+# Each check of the flow and of the floorplan check is seen to fail on a bad
+# input from tests/cases: the run must fail and print every text given
+CASE_DIR   := $(BUILD)/cases
+
+# $(1) case, $(2) command, $(3) texts that the failure prints, separated by |
+define expect_failure
+	@mkdir -p $(CASE_DIR)/$(1)
+	@if $(2) > $(CASE_DIR)/$(1)/run.log 2>&1; then echo "test: $(1) passed, but must fail"; exit 1; fi
+	@printf '%s\n' '$(strip $(3))' | tr '|' '\n' | while read -r text; do \
+	    grep -q -- "$$text" $(CASE_DIR)/$(1)/run.log \
+	        || { echo "test: $(1) failed without printing '$$text'"; tail -5 $(CASE_DIR)/$(1)/run.log; exit 1; }; \
+	    echo "test: $(1) failed as it must: $$(grep -m1 -- "$$text" $(CASE_DIR)/$(1)/run.log | cut -c1-160)"; \
+	done
+endef
+
+FLOOR_CASE  = BUILD_DIR=$(CASE_DIR)/$(1) NETLIST=$(SYNTH_NET) $(2) $(PNR_RUN) $(SCRIPTS)/floorplan.tcl
+
+test-flow-checks: $(SYNTH_NET)
+	$(call expect_failure,unmatched,$(call FLOOR_CASE,unmatched,SDC_FILE=tests/cases/sdc_unmatched.sdc),\
+	    FLOW FAIL: constraints for mode func match nothing|u_csr.no_such_register)
+	$(call expect_failure,unconstrained,$(call FLOOR_CASE,unconstrained,SDC_FILE=tests/cases/sdc_unconstrained.sdc),\
+	    FLOW FAIL: mode func has unconstrained endpoints|out_valid)
+	$(call expect_failure,macro_rotated,$(call FLOOR_CASE,macro_rotated,DAMAGE=tests/cases/macro_rotated.tcl),\
+	    is R90: only R0 and MX|macro faults)
+	$(call expect_failure,grid_unreached,$(call FLOOR_CASE,grid_unreached,DAMAGE=tests/cases/grid_unreached.tcl),\
+	    tap_master.u_sram.u_macro/VDDARRAY! is not reached by the grid|supply faults)
+
+check-floorplan-bad: $(PLACE_DEF)
+	$(call expect_failure,floorplan_damage,\
+	    DEF_FILE=$(PLACE_DEF) DAMAGE=tests/cases/floorplan_damage.tcl $(VIEW_RUN) scripts/check_floorplan.tcl,\
+	    tap_master.u_sram.u_macro is R90|port clk lies in the west strip|VDDARRAY! is not reached by a Metal5 strap|chain 3 forks or breaks|FLOORPLAN CHECK FAIL)
+
+test-checks: test-flow-checks check-floorplan-bad
+
+clean:
+	rm -rf $(BUILD)
+
+# Simulation checks of the scan chains and of unknowns after reset
+include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))

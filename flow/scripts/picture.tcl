@@ -1,0 +1,22 @@
+# ============================================================================
+# picture.tcl : layout picture from a DEF
+# ============================================================================
+
+source [file join [file dirname [info script]] .. settings hawkmoth_ec.tcl]
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs {
+    read_lef $lef
+}
+read_def $::env(DEF_FILE)
+
+# About 1,400 pixels across the die
+set die [[ord::get_db_block] getDieArea]
+set resolution [expr {double([$die dx]) / [[ord::get_db_block] getDbUnitsPerMicron] / 1400}]
+# Cells and macros over the grid's TopMetal1 straps, which would hide them
+save_image -resolution $resolution \
+    -display_option {Layers/TopMetal1 false} \
+    -display_option {Layers/TopVia1 false} \
+    -display_option {Misc/Instances/Names false} \
+    $::env(IMAGE_FILE)
