@@ -1,0 +1,38 @@
+# ============================================================================
+# tools.mk : tool commands, versions and thread counts
+# ============================================================================
+
+SYNTH_TOOL    := gatesyn
+PNR_TOOL      := laypnr
+EQUIV_TOOL    := eqcheck
+VIEW_TOOL     := openroad
+SIGNOFF_TOOL  := signoff
+
+SYNTH_THREADS := 8
+PNR_THREADS   := 8
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+SYNTH_SCRIPT  := tools/synth.tcl
+SYNTH_RUN      = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+# The router takes OpenROAD's command line and Tcl, and writes a database
+# that OpenROAD cannot read: stages hand DEF to other tools
+PNR_RUN        = $(PNR_TOOL) -no_init -threads $(PNR_THREADS) -exit
+VIEW_RUN       = QT_QPA_PLATFORM=offscreen $(VIEW_TOOL) -no_init -threads 2 -exit
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+EQUIV_RUN      = tools/eqcheck/run.sh
+EQUIV_FILES   := tools/eqcheck/run.sh tools/eqcheck/job.yaml
+
+# Fingerprint of the tools, so that a new version reruns every stage
+TOOL_VERSIONS := $(shell $(SYNTH_TOOL) --version 2>&1 | head -1; $(PNR_TOOL) -version 2>&1 | head -1; $(EQUIV_TOOL) --version 2>&1 | head -1)
