@@ -32,7 +32,7 @@ export SLOW_CELL_LIB  := $(CELL_LIB)
 export SLOW_MACRO_LIBS := $(MACRO_LIBS)
 export TECH_LEF CELL_LEF MACRO_LEFS SYNTH_THREADS
 
-.PHONY: all synth counts floorplan place early equiv check-floorplan congestion picture \
+.PHONY: all synth counts floorplan place early equiv check-floorplan congestion picture doc-picture-placed \
         bench ci ci-flow test-checks test-flow-checks check-floorplan-bad clean FORCE
 .DELETE_ON_ERROR:
 
@@ -178,6 +178,12 @@ $(PICTURE): $(PLACE_DEF) $(SCRIPTS)/picture.tcl
 	@test -s $@
 
 picture: $(PICTURE)
+
+# Small picture for the README, generated here and committed
+doc-picture-placed: $(PLACE_DEF) $(SCRIPTS)/picture.tcl
+	DEF_FILE=$(PLACE_DEF) IMAGE_FILE=doc/hawkmoth_ec_placed.png IMAGE_WIDTH=640 \
+	    $(VIEW_RUN) $(SCRIPTS)/picture.tcl > $(BUILD)/picture/doc_picture.log 2>&1
+	@test -s doc/hawkmoth_ec_placed.png
 
 # ----------------------------------------------------------------------------
 # Continuous integration

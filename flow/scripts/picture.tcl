@@ -11,9 +11,13 @@ foreach lef $macro_lefs {
 }
 read_def $::env(DEF_FILE)
 
-# About 1,400 pixels across the die
+# IMAGE_WIDTH pixels across the die, 1,400 unless given
+set width 1400
+if {[info exists ::env(IMAGE_WIDTH)]} {
+    set width $::env(IMAGE_WIDTH)
+}
 set die [[ord::get_db_block] getDieArea]
-set resolution [expr {double([$die dx]) / [[ord::get_db_block] getDbUnitsPerMicron] / 1400}]
+set resolution [expr {double([$die dx]) / [[ord::get_db_block] getDbUnitsPerMicron] / $width}]
 # Cells and macros over the grid's TopMetal1 straps, which would hide them
 save_image -resolution $resolution \
     -display_option {Layers/TopMetal1 false} \

@@ -1,0 +1,19 @@
+.. ===========================================================================
+.. runs.rst : table of flow runs
+.. ===========================================================================
+
+Runs
+====
+
+Each row is one run of the flow that decided something. WNS, TNS and hold
+are at the slow corner in ns (hold at the fast corner once the tree is
+built); a dash stands for a figure that the stage does not give. Area is
+the standard-cell area in mm2. Each run has a record beside this file.
+
+==== ========================== ======== ============ ======= ====== ====== ======== ===== ======= =====================
+Run  Stage reached              Commit   Cells        WNS     TNS    Hold   Overflow DRC   Area    Record
+==== ========================== ======== ============ ======= ====== ====== ======== ===== ======= =====================
+001  Synthesis, 12 lanes        none     43,112       -0.96   -82.8  -      -        -     1.77    001-first-synthesis
+001  Synthesis, 10 lanes        7326b2d  38,637       -0.98   -85.5  -      -        -     1.69    001-first-synthesis
+002  Global placement           7326b2d  46,251       +0.101  0      -0.50  0        -     0.93    002-first-placement
+==== ========================== ======== ============ ======= ====== ====== ======== ===== ======= =====================
