@@ -139,6 +139,7 @@ module ec_canceller #(
     logic [30*LANES-1:0] lane_symbols;
     logic [3:0]          symbol_lane;
     logic [3:0]          tap_select;
+    logic [3:0]          select_next;
     logic [2:0]          lms_symbol;
 
     ec_delay_line u_delay_line (
@@ -198,7 +199,7 @@ module ec_canceller #(
             .clk         (clk),
             .rst_n       (rst_n),
             .test_enable (test_enable),
-            .tap_select  (tap_select),
+            .select_next (select_next),
             .symbols     (lane_symbols[30*lane +: 30]),
             .write_data  (write_data),
             .write_lane  (write_lane[lane]),
@@ -223,15 +224,15 @@ module ec_canceller #(
     ec_sum_tree #(
         .LANES (LANES)
     ) u_sum_tree (
-        .clk         (clk),
-        .rst_n       (rst_n),
+        .clk             (clk),
+        .rst_n           (rst_n),
         .lane_products_i (lane_products_i),
         .lane_products_q (lane_products_q),
         .accumulate      (accumulate),
-        .sums_ready  (sums_ready),
-        .read_entry  (~sample_count[0]),
-        .estimate_i  (estimate_i),
-        .estimate_q  (estimate_q)
+        .sums_ready      (sums_ready),
+        .read_entry      (~sample_count[0]),
+        .estimate_i      (estimate_i),
+        .estimate_q      (estimate_q)
     );
 
     ec_subtract u_subtract (
@@ -277,6 +278,7 @@ module ec_canceller #(
         .residual_i    (residual_i),
         .residual_q    (residual_q),
         .tap_select    (tap_select),
+        .select_next   (select_next),
         .accumulate    (accumulate),
         .sums_ready    (sums_ready),
         .lane_taps     (lane_taps),

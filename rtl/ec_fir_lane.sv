@@ -7,7 +7,7 @@ module ec_fir_lane (
     input  logic        rst_n,
     input  logic        test_enable,
 
-    input  logic [3:0]  tap_select,
+    input  logic [3:0]  select_next,
     input  logic [29:0] symbols,
 
     input  logic [47:0] write_data,
@@ -45,6 +45,23 @@ module ec_fir_lane (
         end
 
         assign taps[slot] = tap;
+    end
+
+    // ------------------------------------------------------------------------
+    // Tap select
+    // ------------------------------------------------------------------------
+
+    logic [3:0] tap_select;
+
+    // Same value as the tap select in the LMS. Keep it a register of the
+    // lane and never merge it with the other copies, because the multiplexers
+    // and the product behind it leave no time to fan one select out to all lanes.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tap_select <= '0;
+        end else begin
+            tap_select <= select_next;
+        end
     end
 
     // ------------------------------------------------------------------------

@@ -18,6 +18,7 @@ module ec_lms #(
     input  logic [9:0]          residual_q,
 
     output logic [3:0]          tap_select,
+    output logic [3:0]          select_next,
     output logic                accumulate,
     output logic                sums_ready,
     input  logic [48*LANES-1:0] lane_taps,
@@ -140,7 +141,19 @@ module ec_lms #(
 
     assign last_slot = schedule_active && tap_select == 4'd9;
 
-    // Between schedules the snapshot walk drives the tap select
+    // Between schedules the snapshot walk drives the tap select. Every lane
+    // loads its own copy of the select from select_next, to keep a single
+    // register from driving the multiplexers of all lanes across the die.
+    always_comb begin
+        if (sample_step) begin
+            select_next = 4'd0;
+        end else if (schedule_active && !last_slot) begin
+            select_next = tap_select + 4'd1;
+        end else begin
+            select_next = snap_slot_next;
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             schedule_active <= 1'b0;
@@ -149,14 +162,11 @@ module ec_lms #(
         end else begin
             if (sample_step) begin
                 schedule_active <= 1'b1;
-                tap_select      <= 4'd0;
-            end else if (schedule_active && !last_slot) begin
-                tap_select      <= tap_select + 4'd1;
-            end else begin
+            end else if (last_slot) begin
                 schedule_active <= 1'b0;
-                tap_select      <= snap_slot_next;
             end
 
+            tap_select <= select_next;
             accumulate <= schedule_active && tap_select != 4'd0;
         end
     end

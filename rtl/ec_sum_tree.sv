@@ -18,18 +18,19 @@ module ec_sum_tree #(
     output logic [19:0]         estimate_q
 );
 
-    localparam int GROUPS = (LANES + 3) / 4;
+    localparam int TRIPLES = (LANES + 2) / 3;
+    localparam int SPAN    = (TRIPLES + 1) / 2;
 
     // ------------------------------------------------------------------------
-    // Stage 1: groups of four lanes
+    // Stage 1: lanes in threes
     // ------------------------------------------------------------------------
 
-    logic signed [28:0] group_i [GROUPS];
-    logic signed [28:0] group_q [GROUPS];
+    logic signed [28:0] triple_i [TRIPLES];
+    logic signed [28:0] triple_q [TRIPLES];
 
-    for (genvar group = 0; group < GROUPS; group++) begin : g_group
-        localparam int FIRST = 4 * group;
-        localparam int LAST  = (FIRST + 3 < LANES) ? FIRST + 3 : LANES - 1;
+    for (genvar triple = 0; triple < TRIPLES; triple++) begin : g_triple
+        localparam int FIRST = 3 * triple;
+        localparam int LAST  = (FIRST + 2 < LANES) ? FIRST + 2 : LANES - 1;
 
         logic signed [28:0] partial_i;
         logic signed [28:0] partial_q;
@@ -44,48 +45,80 @@ module ec_sum_tree #(
         end
 
         always_ff @(posedge clk) begin
+            triple_i[triple] <= partial_i;
+            triple_q[triple] <= partial_q;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Stage 2: two groups
+    // ------------------------------------------------------------------------
+
+    // A group holds at most nine lanes, which fit in 30 bits
+    logic signed [29:0] group_i [2];
+    logic signed [29:0] group_q [2];
+
+    for (genvar group = 0; group < 2; group++) begin : g_group
+        localparam int FIRST = SPAN * group;
+        localparam int LAST  = (FIRST + SPAN - 1 < TRIPLES) ? FIRST + SPAN - 1 : TRIPLES - 1;
+
+        logic signed [29:0] partial_i;
+        logic signed [29:0] partial_q;
+
+        always_comb begin
+            partial_i = '0;
+            partial_q = '0;
+            for (int index = FIRST; index <= LAST; index++) begin
+                partial_i = partial_i + 30'(triple_i[index]);
+                partial_q = partial_q + 30'(triple_q[index]);
+            end
+        end
+
+        always_ff @(posedge clk) begin
             group_i[group] <= partial_i;
             group_q[group] <= partial_q;
         end
     end
 
     // ------------------------------------------------------------------------
-    // Stage 2: total, rounding and queue
+    // Stage 3: total, rounding and queue
     // ------------------------------------------------------------------------
 
     logic signed [33:0] total_i;
     logic signed [33:0] total_q;
     logic signed [33:0] sum_i;
     logic signed [33:0] sum_q;
+    logic               accumulate_staged;
+    logic               ready_staged;
     logic               running;
     logic               write;
     logic               write_entry;
     logic [19:0]        queue_i [2];
     logic [19:0]        queue_q [2];
 
-    always_comb begin
-        total_i = running ? sum_i : 34'sd8192;
-        total_q = running ? sum_q : 34'sd8192;
-        for (int group = 0; group < GROUPS; group++) begin
-            total_i = total_i + 34'(group_i[group]);
-            total_q = total_q + 34'(group_q[group]);
-        end
-    end
+    assign total_i = (running ? sum_i : 34'sd8192) + 34'(group_i[0]) + 34'(group_i[1]);
+    assign total_q = (running ? sum_q : 34'sd8192) + 34'(group_q[0]) + 34'(group_q[1]);
 
     always_ff @(posedge clk) begin
         sum_i <= total_i;
         sum_q <= total_q;
     end
 
+    // Both controls come with the lane products and follow them through
+    // stages 1 and 2
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            running     <= 1'b0;
-            write       <= 1'b0;
-            write_entry <= 1'b0;
+            accumulate_staged <= 1'b0;
+            ready_staged      <= 1'b0;
+            running           <= 1'b0;
+            write             <= 1'b0;
+            write_entry       <= 1'b0;
         end else begin
-            running     <= accumulate;
-            write       <= sums_ready;
-            write_entry <= write_entry ^ write;
+            accumulate_staged <= accumulate;
+            ready_staged      <= sums_ready;
+            running           <= accumulate_staged;
+            write             <= ready_staged;
+            write_entry       <= write_entry ^ write;
         end
     end
 
