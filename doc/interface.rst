@@ -18,7 +18,7 @@ register port runs on its own clock ``reg_clk``.
 
 This document defines everything that is visible at the ports and registers,
 so that a testbench can be written from it alone. The parameter ``LANES``
-(12 in this implementation) sets the number of complex taps,
+(10 in this implementation) sets the number of complex taps,
 ``W = 10 * LANES``.
 
 2 Ports
@@ -100,7 +100,7 @@ a tap set is loaded (section 5.4), so that a new estimate never moves the
 pairing under the running canceller. Both offsets are 0 after a core reset.
 Sample r pairs with symbol r + offset.
 
-A stream fault is a sample r that is accepted while the canceller is loaded
+A stream fault is a sample r that is accepted while the canceller is cancelling (``STATUS.CAN_STATE`` = 2)
 and fewer than r + offset + 1 symbols have been accepted in cycles up to and
 including its own. It increments ``STREAM_FAULT_COUNT`` and sets
 ``FLAGS.STREAM``. The canceller tolerates a symbol stream that lags its paired
@@ -152,8 +152,8 @@ not affect the canceller or a load already under way.
 
 L is clamped as follows. A value that is not a multiple of 8 is rounded down
 to one. A value below ``L_MIN`` is raised to ``L_MIN``, the smallest multiple
-of 8 at or above W + 16 (136 for 12 lanes). A value above 3072 is lowered to
-3072. F is clamped to 1 to 16. A changed value sets ``FLAGS.LAG_CLAMP`` or
+of 8 at or above W + 16 (120 for 10 lanes). A value above 3072 is lowered to
+3072. F is clamped to 1 to 16. A value changed at the start sets ``FLAGS.LAG_CLAMP`` or
 ``FLAGS.FIELD_CLAMP``. The working values are readable in ``EST_SETTINGS``.
 
 4.2 Fields and capture
@@ -178,7 +178,9 @@ capture unit still holds. A field's parity is the ``tx_parity`` of its own
 sync.
 
 The captured value of a sample is its top 8 bits, x(r) = rx >>> 2, for I
-and Q separately.
+and Q separately. Capture writes only while the estimator waits for or
+captures a field, so after an estimate the capture memory holds its last
+field.
 
 4.3 Correlation
 ---------------
@@ -217,7 +219,8 @@ Q separately
    seed(j) = sat24((P(D + j) * G(F)) >>> 8)
 
 where G(F) = round(305040 / F) and sat24 clamps to -2^23 to 2^23 - 1. A
-seed that saturates increments ``SAT_COUNT`` and sets ``FLAGS.SEED_SAT``.
+seed tap in which either component saturates increments ``SAT_COUNT`` once
+and sets ``FLAGS.SEED_SAT``.
 G(F) divides the profile by the number of fields, so the seed of a path does
 not depend on F. The constant 305040 is 2^22 / (704 * 5 / 256) rounded: a
 path of gain g, in received LSBs per symbol level, correlates to
@@ -292,8 +295,8 @@ j = 10 * lambda(n) + k, k from 0 to 9, and for I and Q separately:
    w(j) = sat24(w(j) + ((g * 2^14) >>> step))
 
 ``step`` is the working step size. It is copied from ``STEP`` at each
-sample with lambda(n) = 0, so a new step takes effect at the next sweep
-boundary. The last update of residual n completes at most 20 cycles after
+sample with lambda(n) = 0, and that sample's updates already use it, so a
+new step takes effect at the next sweep boundary. The last update of residual n completes at most 20 cycles after
 out(n) is presented at the port.
 
 ``CTRL.ADAPT`` and ``CTRL.BYPASS`` apply from a sample boundary. Because
@@ -404,9 +407,11 @@ cleared by the next start. ``STATUS.BUSY_LOAD`` is set from the cycle a
 load is accepted until sample r0 + 24 (section 5.4), and
 ``STATUS.BUSY_SNAP`` while a snapshot runs. ``CMD`` bits may be combined.
 ABORT is taken first, then START, then LOAD and SNAPSHOT, so START with
-ABORT restarts an estimate.
+ABORT restarts an estimate. LOAD with SNAPSHOT in one write loads, and the
+snapshot is ignored.
 
-A core reset returns every register to its reset value.
+A core reset returns every register to its reset value. It does not
+clear the memories, whose contents stay as they were.
 
 6.3 Outcomes of requests that meet
 ----------------------------------
@@ -475,7 +480,9 @@ Memory   Content           Words  Word layout
 For the tap master, a read of ``MEM_DATA`` returns the I half
 sign-extended to 32 bits and loads the Q half into ``MEM_DATA_HI``. A write
 of ``MEM_DATA`` writes {``MEM_DATA_HI[23:0]``, ``reg_wdata[23:0]``}, so the
-host writes ``MEM_DATA_HI`` first. A word address of 256 or more in the tap
+host writes ``MEM_DATA_HI`` first. A read of another memory leaves
+``MEM_DATA_HI`` unchanged. Bits [31:24] of a delay-line word are written as
+0 whatever the write data holds. A word address of 256 or more in the tap
 master, and any memory number above 11, reads 0 and ignores writes.
 
 7 Resets
