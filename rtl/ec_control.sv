@@ -3,7 +3,7 @@
 // ============================================================================
 
 module ec_control #(
-    parameter int LANES = 12
+    parameter int LANES = 10
 ) (
     input  logic        clk,
     input  logic        rst_n,

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module ec_csr #(
-    parameter int LANES = 12
+    parameter int LANES = 10
 ) (
     input  logic        clk,
     // Both resets also feed the sequencer through synchronizers

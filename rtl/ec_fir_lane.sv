@@ -1,5 +1,5 @@
 // ============================================================================
-// ec_fir_lane.sv : ten working taps and their product sum
+// ec_fir_lane.sv : ten working taps and their product
 // ============================================================================
 
 module ec_fir_lane (

@@ -1,9 +1,9 @@
 // ============================================================================
-// ec_sum_tree.sv : lane sum adder tree and estimate queue
+// ec_sum_tree.sv : lane product adder tree and estimate queue
 // ============================================================================
 
 module ec_sum_tree #(
-    parameter int LANES = 12
+    parameter int LANES = 10
 ) (
     input  logic                clk,
     input  logic                rst_n,

@@ -53,7 +53,7 @@ set notch_height_share 0.40
 set notch_x            [expr {$box_width  * (1.0 - $notch_width_share)}]
 set notch_y            [expr {$box_height * (1.0 - $notch_height_share)}]
 
-# Rows stop short of the die edge by one site and one row
+# Rows stop short of the die edge by eleven sites and one row
 set core_margin_x      [expr {$site_width * 11}]
 set core_margin_y      [expr {$row_height * 1}]
 
