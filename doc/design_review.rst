@@ -13,35 +13,39 @@ Before design work began, the plan of Hawkmoth-EC was worked through concrete
 cases: area and pins against the floorplan, timing budgets across the
 boundary and the corners, the clock and power plans, and the hazards of the
 design itself. The budgets were computed again from the requirements. Each
-row of the table below is a case in which the first plan failed. A serious
+row of the first table is a case in which the first plan failed. A serious
 case breaks the function or a target, and a minor one a margin, a count or a
 later step. No target was relaxed by any fix.
 
-References in the table are to sections of the Hawkmoth-EC interface
+References in the tables are to sections of the Hawkmoth-EC interface
 specification (Interface) and of the Hawkmoth-EC design plan (Plan). A run
 named test=NAME is a run of the top-level testbench with that test selected.
-The cases and their coverage are listed in the following table.
+The flow checks are Makefile targets: ``check-floorplan`` reads the placed
+DEF, ``test-checks`` feeds each flow and floorplan check a bad input that it
+must reject, ``congestion`` is the trial global route and ``early`` the
+early sign-off run. Run numbers refer to the runs record. The cases of the
+review and their coverage are listed in the following table.
 
-==== ============================================ ======== ====================================== ========================
+==== ============================================ ======== ====================================== ==========================
 Case Failing case                                 Severity Fix                                    Covered by
-==== ============================================ ======== ====================================== ========================
+==== ============================================ ======== ====================================== ==========================
 R1   Samples and symbols arrive 10 or 11 cycles   serious  Samples and symbols paired by count    test=pairing
      apart in either order. Reading the delay              from an offset latched at the first
-     line at the write pointer minus the delay on          sync (Interface 3.2). Capture starts
-     each sample is one symbol off on about 31%            at the paired sample, and the window
-     of samples, and capture drifts 1 to 2                 steps one symbol a sample.
+     line at the write pointer minus the delay on          sync (Interface 3.2). The window
+     each sample is one symbol off on about 31%            steps one symbol a sample.
+     of samples, and capture drifts 1 to 2
      samples between fields, which splits one
      path over two lags.
 
-R2   One field correlates to as much as 90,112    serious  Shift of 6 before accumulation, field  test=fullscale
-     (704 x 128) and clips the 16-bit profile. A           count at most 16, saturation counted
-     path at 48 LSB and 30 degrees over 4 fields           (Plan 4.2, Interface 4.4).
+R2   One field correlates to as much as 90,112    serious  Shift of 6 before accumulation, field  test=fullscale (16
+     (704 x 128) and clips the 16-bit profile. A           count at most 16, saturation counted   fields), test=errors
+     path at 48 LSB and 30 degrees over 4 fields           (Plan 4.2, Interface 4.4).             (saturation count)
      is stored 9 dB low and 15 degrees off.
 
 R3   LMS updates that wait for the next sample    serious  One slot of ten cycles per sample,     RTL assertion in every
      land 20 to 23 cycles after the output at a            anchored at its residual (Plan 3).     run, test=lms_gaps at
-     gap of 11 cycles, and miss the limit of 20                                                   gaps of 10, 11, 13 and
-     at any gap of 13 or more.                                                                    40
+     gap of 11 cycles, and miss the limit of 20                                                   gaps of 10, 11, 13, 40
+     at any gap of 13 or more.                                                                    and 10 to 40 at random
 
 R4   A register reset while the core waits on a   serious  Held fields without reset. A request   test=reg_reset
      busy memory is followed by a new access in            that falls while the core is busy gets
@@ -56,53 +60,56 @@ R5   A core reset while the acknowledge crosses   serious  Core side of the hand
      macro clock edge can move A_MEN or A_WEN
      inside the setup and hold window.
 
-R6   The estimator reads its settings live. A     serious  Settings copied at the start, invalid  test=settings
-     larger lag count adds fields into unwritten           values clamped and flagged, step
+R6   The estimator reads its settings live. A     serious  Settings copied at the start, invalid  test=settings,
+     larger lag count adds fields into unwritten           values clamped and flagged, step       test=limits
      lags, a smaller field count never ends the            applied at a sweep boundary and bulk
      estimate, and small lag counts or delays              delay at the next load (Interface 4.1,
      read unwritten lags or symbols not yet                5.3, 5.4).
      arrived.
 
-R7   Macros rotated to face west or east turn     serious  Every macro in R0 or MX, and Metal5    scripts/check_floorplan
-     their Metal4 supply stripes parallel to the           straps placed by query over each       in CI, the CI flow to
-     Metal5 straps, and three macros lose their            supply band (Plan 10.3, 11).           global placement, sign-
-     supply. Straps at a pitch over 36 um can                                                     off grid and macros
-     miss the 38.8 um VDD! band.                                                                  checks
+R7   Macros rotated to face west or east turn     serious  Every macro in R0 or MX, and Metal5    check-floorplan (run
+     their Metal4 supply stripes parallel to the           straps placed by query over each       002), test-checks
+     Metal5 straps, and three macros lose their            supply band (Plan 10.3, 11).           (rotated macro,
+     supply. Straps at a pitch over 36 um can                                                     unreached supply). Sign-
+     miss the 38.8 um VDD! band.                                                                  off grid check not run
 
-R8   The notch corner did not fit (a 648 um stack minor    Floorplan rebuilt with channels of 110 scripts/check_floorplan
-     on a 624 um wall), and one profile bank               um or more in front of the pins (Plan  in CI
+R8   The notch corner did not fit (a 648 um stack minor    Floorplan rebuilt with channels of 110 check-floorplan (run
+     on a 624 um wall), and one profile bank               um or more in front of the pins (Plan  002)
      faced another macro across 40 um with no              10.3).
      rows.
 
-R9   SRAM input hold is 0.92 to 1.0 ns at slow at minor    Early macro clock of about 1 ns sized  Sign-off timing at slow
-     real slews (1.07 to 1.13 ns on the tap                from the tap master and built after    and fast, per-macro hold
-     master), not 0.85 ns. An early clock sized            the tree, with 0.1 ns of margin (Plan  report
-     from 0.85 ns leaves the tap master 0.26 ns            12.2).
-     short.
+R9   SRAM input hold is 0.92 to 1.0 ns at slow at minor    Early macro clock of about 1 ns sized  Not covered yet. The
+     real slews (1.07 to 1.13 ns on the tap                from the tap master and built after    flow has no clock tree,
+     master), not 0.85 ns. An early clock sized            the tree, with 0.1 ns of margin (Plan  and hold into the
+     from 0.85 ns leaves the tap master 0.26 ns            12.2).                                 macros is -0.50 ns at
+     short.                                                                                       ideal clocks (run 002)
 
-R10  In the second outline the tap master sat 20  minor    Tap master under the north row, output Floorplan check of the
-     um from the new west edge, across the output          pins at mid-height of the west edge    second outline, not
-     pins.                                                 (Plan 10.3, 10.4).                     built yet
+R10  In the second outline the tap master sat 20  minor    Tap master under the north row, output check-floorplan keeps
+     um from the new west edge, across the output          pins at mid-height of the west edge    macros and north pins
+     pins.                                                 (Plan 10.3, 10.4).                     out of the strip. The
+                                                                                                  second outline is not
+                                                                                                  built
 
-R11  Fanout 8 binds the 120 gated clock nets,     minor    Buffers counted apart, subtrees built  Cell counts in the runs
-     scan_en and the tap-write bus, about 2,800            in the tree step (Plan 6, 13).         record
-     buffers missing from the count.
+R11  Fanout 8 binds the gated clock nets (120 at  minor    Buffers counted apart, subtrees built  Runs 001 and 002. Tree
+     12 lanes), scan_en and the tap-write bus,             in the tree step (Plan 6, 13).         buffers not counted yet
+     about 2,800 buffers missing from the count.
 
-R12  A bulk-delay change leaves the window on old minor    LMS held and estimate zero during the  test=reload
-     symbols for 120 samples while the taps load           load, window refilled before
-     over 12, so the estimates are wrong and the           adaptation starts (Plan 3, Interface
-     LMS trains on them.                                   5.4).
+R12  A bulk-delay change leaves the window on old minor    LMS held and estimate zero during the  test=reload,
+     symbols for W samples while the taps load             load, window refilled before           test=snapshot
+     over one sweep, so the estimates are wrong            adaptation starts (Plan 3, Interface
+     and the LMS trains on them.                           5.4).
 
-R13  The window search needs two profile reads    minor    Budget corrected to about 6,500 cycles estimate_cycles figure
-     per step, not one.                                    (Plan 4.1).                            of test=workload
+R13  The window search needs two profile reads    minor    Budget corrected to about 7,100 cycles estimate_cycles of
+     per step, not one.                                    at 10 lanes (Plan 4.1).                test=workload, not yet
+                                                                                                  in the runs record
 
-R14  Four registers from pin to pin were counted  minor    One convention, from the cycle         latency_cycles figure of
-     as 4 cycles one way and as 3 the other.               presented at the input to the cycle    test=workload
-                                                           presented at the output (Interface
+R14  Four registers from pin to pin were counted  minor    One convention, from the cycle         latency_cycles of
+     as 4 cycles one way and as 3 the other.               presented at the input to the cycle    test=workload, port
+                                                           presented at the output (Interface     monitor in every run
                                                            5.2).
 
-R15  A single estimate register is overwritten    minor    Two-entry estimate queue, popped by    test=lms_gaps with
-     when a gap exceeds the slot, and a sample             each rx_valid (Plan 3).                irregular gaps
+R15  A single estimate register is overwritten    minor    Two-entry estimate queue, entry n mod  test=lms_gaps with
+     when a gap exceeds the slot, and a sample             2 read by sample n (Plan 3).           irregular gaps
      takes the estimate of the next.
 
 R16  A second estimate after the strobe order has serious  Separate offsets for the two halves,   test=pairing
@@ -111,23 +118,74 @@ R16  A second estimate after the strobe order has serious  Separate offsets for 
      running canceller.                                    5.4).
 
 R17  A register reset asserted just before the    serious  reg_rst_n enters the core through a    test=reg_reset,
-     core copies the held fields of a write can            synchronizer as a synchronous clear of test=core_reset, sign-
-     load some bits and not others. rst_n could            the handshake, and the handshake is    off crossings check
-     clear the access sequencer while the                  held while the core is in reset
+     core copies the held fields of a write can            synchronizer as a synchronous clear of test=core_reset. Sign-
+     load some bits and not others. rst_n could            the handshake, and the handshake is    off crossings check not
+     clear the access sequencer while the                  held while the core is in reset        run
      acknowledge and read-data registers stay out          (Interface 7, Plan 7).
      of reset.
 
-R18  Seeds scaled by a fixed shift, independent   serious  Seed scale G(F) = round(305040 / F)    test=fullscale at field
-     of the field count, grow with the number of           (Interface 4.5, Plan 4.3).             counts of 1, 4 and 16
-     fields.
-==== ============================================ ======== ====================================== ========================
+R18  Seeds scaled by a fixed shift, independent   serious  Seed scale G(F) = round(305040 / F)    test=fullscale at 1 and
+     of the field count, grow with the number of           (Interface 4.5, Plan 4.3).             16 fields, test=pairing
+     fields.                                                                                      at 4
+==== ============================================ ======== ====================================== ==========================
 
-2 Coverage
+2 Cases found in implementation
+===============================
+
+The RTL, the first synthesis and the first placement showed further cases in
+which the plan failed. They are listed in the following table in the same
+form.
+
+==== ============================================ ======== ====================================== ==========================
+Case Failing case                                 Severity Fix                                    Covered by
+==== ============================================ ======== ====================================== ==========================
+R19  At 12 lanes the first synthesis counted 1.74 minor    ``LANES`` set to 10, the smallest      Run 001. The plan's
+     times the planned cells, with a lane at 1.8           accepted count (Plan 1, 13).           estimate is still
+     times its estimate.                                                                          exceeded 1.25 times
+
+R20  One tap select drove the multiplexers of all minor    A copy of the select in each lane, and Every bench run for the
+     lanes, and the first placement spent 2.3 ns           sum-tree stages of at most three words unchanged schedule. No
+     of the worst path (+0.10 ns) buffering it.            (Plan 3, 12.3).                        placement of this RTL
+     At synthesis the worst path (-0.96 ns) was                                                   yet
+     the adder that took four lane products.
+
+R21  The paired sample of a later field can       serious  Capture keeps the last four samples    test=pairing (syncs in
+     arrive before its sync symbol, while capture          and writes them back when it re-arms   both strobe orders)
+     is not yet armed, and is then missing from            (Plan 2, Interface 4.2).
+     the field.
+
+R22  Metal5 straps over the rows, as planned,     serious  Metal5 straps over the macros only,    check-floorplan (run
+     sit on the via stacks from the Metal1 rails           rails joined to the TopMetal1 straps   002), supply check at
+     to TopMetal1 and leave rails unconnected.             by via stacks (Plan 11).               floorplan and placement,
+                                                                                                  test-checks
+
+R23  The trial route of the first placement       minor    Only the register port logic guided to congestion (run 002, no
+     overflowed by 185 tracks in front of the              the zone, the gap widened to 40 um,    overflow)
+     north row's pins, with the core registers             hard and soft keep-outs and a density
+     guided to the north zone, and the 10 um gap           of 0.55 (Plan 10.3, 10.5).
+     east of the delay line jammed.
+==== ============================================ ======== ====================================== ==========================
+
+3 Coverage
 ==========
 
-Every serious case is covered by a bench run, a script or a flow run. The
-assertion on the residual-to-update delay is part of the RTL and is
-exercised by every bench run. The floorplan check of the second outline
-(R10) does not exist yet, because that outline is built only after the base
-closes. The figures that R11, R13 and R14 rely on are measured in the runs
-record.
+Every serious case is covered by a bench run or a flow check. The assertion
+on the residual-to-update delay is part of the RTL and is exercised by every
+bench run. The bench and the test names are those of the top-level
+testbench, and run 002 records the floorplan check, the trial route, the
+equivalence proof and the early sign-off on the placed netlist.
+
+The following are not covered yet.
+
+* R9. The per-macro hold report needs the early macro clock, which comes
+  with the clock tree, and the flow stops at placement.
+
+* R10. The second outline is not built, so its floorplan check does not
+  exist. The base floorplan check covers only the strip.
+
+* R7 and R17. The sign-off grid, macro and crossing checks need a routed
+  layout. The early sign-off of run 002 passed its lock, sdc, constrained
+  and exceptions checks only.
+
+* R13 and R20. The estimator's cycle count is printed by the workload run but
+  not yet recorded, and the RTL with the per-lane select has not been placed.

@@ -13,22 +13,26 @@ Hawkmoth-EC is the echo canceller of an ATSC 8-VSB on-channel repeater. The
 repeater retransmits on the channel it receives, and part of its transmit
 signal leaks back into the receive antenna. The block estimates that leakage
 path and subtracts a replica of it from every received sample. It is one flat
-hard block in IHP SG13G2, clocked at 115 MHz, with about 31,000 standard cells
-and 12 single-port SRAMs in an L-shaped outline.
+hard block in IHP SG13G2, clocked at 115 MHz, with 12 single-port SRAMs in an
+L-shaped die. The first synthesis gave 38,637 standard cells against about
+31,000 planned (section 13).
 
 The design has two halves that share the clock and the registers. The
 estimator runs once per start command. At each transmit field sync it
 captures received samples, correlates them against the 704-symbol field-sync
 pattern and accumulates a lag profile over several fields. A window search
 over the profile then gives the bulk delay and the seed taps. The canceller
-runs continuously. Twelve FIR lanes of ten complex taps filter the delayed
+runs continuously. Ten FIR lanes of ten complex taps filter the delayed
 transmit symbols, the sum is subtracted from each received sample, and an LMS
 engine adapts one tap per cycle with the residual as its error.
 
 The ports, the registers and all behaviour seen at them are defined in the
 Hawkmoth-EC interface specification, which this plan does not repeat. The
-parameter ``LANES`` (planned 12, accepted 10 to 14) sets the tap count
-W = 10 x ``LANES``. Figures below are for 12 lanes unless stated.
+parameter ``LANES`` sets the tap count W = 10 x ``LANES``. The RTL accepts 10
+to 14 lanes and is built with 10 (W = 100), because every accepted count
+exceeded the planned cells at the first synthesis and 10 comes nearest
+(section 13). Figures below are for 10 lanes, and the 12 lanes of the first
+plan are given where the difference matters.
 
 The names in the following table are used unchanged by the RTL, the
 constraints and the sign-off configurations.
@@ -41,7 +45,7 @@ Second outline                 ``hawkmoth_ec_narrow``
 Core clock and reset           ``clk`` (115 MHz), ``rst_n``
 Register clock and reset       ``reg_clk`` (25 MHz), ``reg_rst_n``
 Modes                          ``func``, ``capture``, ``shift``
-Size parameter                 ``LANES``
+Size parameter                 ``LANES`` (10)
 ============================== ==============================================
 
 2 Units and pipeline
@@ -57,27 +61,33 @@ instantiated only through the wrappers ``ec_sram_512x32``,
 ======================= ========== ===========================================
 Unit                    Half       Function
 ======================= ========== ===========================================
-``ec_rx_in``            canceller  Port register of received samples. Feeds
-                                   the subtractor, and capture with the top
-                                   8 bits.
+``ec_rx_in``            canceller  Port register and transit register of
+                                   received samples. Feeds the subtractor,
+                                   and capture with the top 8 bits.
 ``ec_tx_in``            canceller  Port register of transmit symbols. Packs
                                    eight 3-bit codes into a delay-line word.
 ``ec_delay_line``       canceller  512x32 ring of 4,096 symbols, read at the
                                    bulk delay.
 ``ec_symbol_window``    canceller  W + 2 delayed symbols, one step a sample.
+                                   Refilled one symbol a cycle at a load.
 ``ec_fir_lane``         canceller  One of ``LANES``. Ten working taps in flops
                                    (24-bit I and Q), a clock gate per tap,
-                                   one product a cycle, one sum a sample.
-``ec_sum_tree``         canceller  Two-stage adder tree of the lane sums and
-                                   a two-entry estimate queue.
-``ec_subtract``         canceller  Subtract-and-saturate register.
-``ec_lms``              canceller  One tap update a cycle. Reads the tap
-                                   through a ``LANES``:1 mux and writes it
-                                   back over the broadcast tap-write bus.
+                                   its own copy of the tap select, one
+                                   product a cycle.
+``ec_sum_tree``         canceller  Adds the lane products every cycle into
+                                   one accumulator per component, in stages
+                                   of at most three words. Two-entry
+                                   estimate queue.
+``ec_subtract``         canceller  Subtract-and-saturate register and output
+                                   register.
+``ec_lms``              canceller  Tap schedule and one tap update a cycle.
+                                   Reads the tap through a ``LANES``:1 mux
+                                   and writes it back over the tap-write bus.
 ``ec_tap_master``       canceller  256x48 tap store. Seeds, loads, snapshots
                                    and register access.
-``ec_capture``          estimator  4,096 samples in four 512x32 banks from
-                                   the sample paired with each field's sync.
+``ec_capture``          estimator  4,096 samples in four 512x32 banks, sample
+                                   r at position r mod 4096. Writes back the
+                                   last four samples when it re-arms.
 ``ec_sync_pattern``     estimator  The 704 pattern signs.
 ``ec_correlator``       estimator  Eight complex accumulators, eight lags a
                                    pass.
@@ -93,10 +103,15 @@ Samples and symbols are paired by count as defined in the interface
 specification, section 3.2. The block counts both streams from reset, and
 each half keeps a pairing offset. The estimator latches its offset at
 the first sync of an estimate, and the canceller copies it only when a tap
-set is loaded. Capture starts at the sample paired with each field's sync
-symbol, and the symbol window steps one symbol per sample from the paired
+set is loaded. The symbol window steps one symbol per sample from the paired
 index minus the bulk delay. Arrival order within a cycle therefore has no
 effect on either half.
+
+Capture writes every sample into position r mod 4096 while the estimator
+waits for or captures a field. When it re-arms for the next field it also
+writes back the four samples before the first new one, which it keeps in
+flops. A field whose paired sample arrived up to four samples before its
+sync symbol is therefore complete.
 
 A received sample passes four registers from pin to pin: the port register
 beside the notch, a transit register, the subtract-and-saturate register and
@@ -107,27 +122,43 @@ subtractor from the queue and is not on this path.
 ======================
 
 Samples arrive at least 10 cycles apart. Each accepted sample n opens a slot
-of ten cycles that starts when its residual is registered. In slot n each
-lane selects its taps 0 to 9 in turn and accumulates the estimate of sample
-n + 2, while the LMS reads the same selected taps of lane lambda(n) through
-the ``LANES``:1 mux and writes the updates back over the tap-write bus. The
-following table gives the cycles relative to the cycle in which
-``rx_valid`` of sample n is presented.
+of ten cycles that starts when its residual is registered. The LMS drives
+the next tap select, and each lane loads it into its own select register, so
+the lane multiplexers and products start from a register beside them. In
+slot n every lane selects its taps 0 to 9 in turn and forms one product a
+cycle for the estimate of sample n + 2. The sum tree adds the ten lane
+products of each cycle into one accumulator per component. Meanwhile the LMS
+reads the same selected tap of lane lambda(n) through the ``LANES``:1 mux and
+writes the update back over the tap-write bus. The following table gives the
+cycles relative to the cycle in which ``rx_valid`` of sample n is presented.
 
 ========== ================================== =================================
 Cycle      Sample path                        Slot n
 ========== ================================== =================================
 0          ``rx_valid`` presented
-1          Port register
-2          Transit register, est(n) popped
-3          Residual n registered              Tap 0 selected
-4          ``out_valid`` presented            Tap 1 selected
+1          Port register, sample accepted
+2          Transit register, est(n) read
+           from the queue
+3          Residual n registered              Tap 0 selected in every lane
+4          ``out_valid`` presented            Tap 1 selected, product of tap 0
+                                              registered
 3 + k                                         Tap k selected (k = 0 to 9)
-about 15                                      Last LMS write of residual n
-about 16                                      est(n + 2) pushed into the queue
+5 + k                                         Update of tap k written at the
+                                              end of the cycle
+7 + k                                         Product sum of tap k in the
+                                              accumulator
+14                                            Last LMS write of residual n
+16                                            est(n + 2) written into the
+                                              queue
 20 or more Sample n + 2 presented
-22 or more est(n + 2) popped
+22 or more est(n + 2) read
 ========== ================================== =================================
+
+The sum tree has three registered stages. The first adds the lane products
+in threes, the second adds those partial sums in two groups, and the third
+adds both groups to the accumulator, so no stage adds more than three words
+at 10 to 14 lanes. The accumulator starts each slot at 2^13, the rounding
+constant, and the queue takes the sum shifted right by 14.
 
 The schedule gives the following figures.
 
@@ -137,32 +168,33 @@ The schedule gives the following figures.
   is fixed, so long wires on this path are split only by the transit
   register.
 
-* LMS delay. Tap 9 is selected in cycle 12, and the update pipeline behind
-  the select (mux, multiply and saturating add, broadcast write) takes about
-  three cycles, so the last write lands in about cycle 15. That is about 11
-  cycles after ``out_valid``, against the limit of 20. The pipeline depth is
-  an estimate until the RTL exists, and an assertion in the RTL checks the
-  limit in each bench run.
+* LMS delay. Tap 9 is selected in cycle 12. The tap read through the mux is
+  registered in the next cycle, and the update with its saturating add and
+  its write enable in the cycle after, so the last write is made at the end
+  of cycle 14, 10 cycles after ``out_valid``, against the limit of 20. An
+  assertion in the canceller checks the limit at every update in each bench
+  run.
 
 * Any gap. A slot lasts 10 cycles and samples come at least 10 cycles apart,
   so slots do not overlap and do not wait for the next sample. The LMS
   delay is therefore the same at any legal gap.
 
-* Estimate in time. est(n + 2) is pushed in about cycle 16 and is needed
-  no earlier than cycle 22, a margin of about 6 cycles at the full sample
-  rate.
+* Estimate in time. est(n + 2) is written into the queue at the end of cycle
+  16 and is read no earlier than cycle 22, a margin of 5 cycles at the full
+  sample rate.
 
 * Queue depth. After a long gap, est(n + 1) and est(n + 2) both wait when
-  sample n + 1 arrives, so the queue holds two entries. Each ``rx_valid``
-  pops the entry of its sample.
+  sample n + 1 arrives, so the queue holds two entries. Sample n reads entry
+  n mod 2.
 
-* Tap age. Slot n reads each tap before residual n updates it, so est(n + 2)
-  uses the taps after the residuals up to n - 1. This is the rule of the
-  interface specification, section 5.1 (residuals up to m - 3).
+* Tap age. Slot n reads tap k in cycle 3 + k, before residual n writes it at
+  the end of cycle 5 + k, so est(n + 2) uses the taps after the residuals up
+  to n - 1. This is the rule of the interface specification, section 5.1
+  (residuals up to m - 3).
 
 * Window length. In slot n the LMS uses the symbols aligned with sample n
-  while the lanes form sample n + 2, so the window holds W + 2 = 122
-  symbols.
+  while the lanes form sample n + 2, so the window holds W + 2 = 102 symbols
+  (122 for 12 lanes).
 
 * Bulk-delay floor. The window cannot use a symbol before its delay-line
   word is written, which can be up to 7 symbols after it arrives. The
@@ -170,9 +202,11 @@ The schedule gives the following figures.
   that lags by 4. These add to 13 symbols, and the floor of 16 leaves 3 for
   the window's read pipeline.
 
-* Load. A load reads W = 120 tap words from the tap master and refills the
-  window with ceil(122 / 8) = 16 delay-line words, 136 cycles in all (158 for
-  14 lanes). The first new estimate, for sample r0 + 24, is formed in the slot
+* Load. On acceptance the tap master reads W = 100 tap words in a burst and
+  writes them into the lanes on consecutive cycles, about 103 cycles (143 for
+  14 lanes). At sample r0 the window rewinds and refills with W + 2 = 102
+  symbols from 13 or 14 delay-line words, one symbol a cycle, about 110
+  cycles. The first new estimate, for sample r0 + 24, is formed in the slot
   of sample r0 + 22, so the load has at least 220 cycles. The LMS is held and
   the estimate is zero until then.
 
@@ -185,26 +219,28 @@ The schedule gives the following figures.
 A field lasts 313 segments of 832 symbols. At the fastest sample rate of one
 sample every 10 cycles this is 313 x 832 x 10 = 2,604,160 cycles, the time in
 which each field's processing must complete. The following table gives the
-work for the largest lag count (L = 3,072).
+work for the largest lag count (L = 3,072) at W = 100.
 
 ======================= ============== =======================================
 Step                    Cycles         Basis
 ======================= ============== =======================================
 Capture                 40,960         4,096 samples, 10 cycles each
-Correlation             276,480        L / 8 = 384 passes of about 720 cycles
-                                       (711 samples and the pass pipeline)
-Search and seeds        about 6,500    5,994 profile reads, 120 seed writes
-                                       and the pipeline
-Last field, total       about 323,940
+Correlation             about 281,900  L / 8 = 384 passes of about 734 cycles
+                                       (711 samples, the read pipeline and
+                                       a drain of 19 cycles)
+Search and seeds        about 7,100    6,012 profile reads, then 100 seeds of
+                                       a read and an eight-step multiply
+Last field, total       about 330,000
 ======================= ============== =======================================
 
 The window search makes two profile reads per step, because the lag that
-leaves the window often shares a bank with the lag that enters it. It steps d
-from 16 to L - W (2,937 steps) after reading the first W lags, which gives
-2 x 2,937 + 120 = 5,994 reads. Each earlier field needs only capture and
-correlation, 317,440 cycles. The last field takes 12.4% of the field time, a
-margin of 8.0 times. The measured figure is the ``estimate_cycles`` figure of
-the workload run, given in the runs record.
+leaves the window often shares a bank with the lag that enters it. After
+reading the first W lags it steps d from 17 to L - W (2,956 steps), which
+gives 100 + 2 x 2,956 = 6,012 reads. Each earlier field needs only capture
+and correlation, about 322,800 cycles. The last field takes 12.7% of the
+field time, a margin of 7.9 times. The workload bench run prints the
+measured figure as ``estimate_cycles``, which the runs record does not hold
+yet.
 
 4.2 Correlation width and profile shift
 ---------------------------------------
@@ -267,15 +303,16 @@ table with their unit accesses.
 ============= =================================== ===== ======================================
 Group         Macro                               Count Unit accesses
 ============= =================================== ===== ======================================
-Capture       ``RM_IHPSG13_1P_512x32_c2_bm_bist`` 4     One write per sample while capturing.
-                                                        One read a cycle while a correlation
-                                                        pass streams.
+Capture       ``RM_IHPSG13_1P_512x32_c2_bm_bist`` 4     One write per sample while capturing,
+                                                        four write-backs at re-arming. One
+                                                        read a cycle while a correlation pass
+                                                        streams.
 Lag profile   ``RM_IHPSG13_1P_512x32_c2_bm_bist`` 6     A read and a write per lag while
                                                         accumulating. Two reads per step
                                                         while searching.
 Delay line    ``RM_IHPSG13_1P_512x32_c2_bm_bist`` 1     One write per eight symbols, one read
-                                                        per eight samples, 16 reads in a row
-                                                        during a load.
+                                                        per eight samples, 13 or 14 reads
+                                                        during a window refill.
 Tap master    ``RM_IHPSG13_1P_256x48_c2_bm_bist`` 1     Bursts of W for seeds, loads and
                                                         snapshots.
 ============= =================================== ===== ======================================
@@ -288,24 +325,23 @@ The access budgets follow from the data rates.
   leaves the banks free while its accumulators drain.
 
 * The lag profile holds one 32-bit word per lag, 3,072 lags in six banks
-  (bank = lag / 512). Accumulation costs 16 accesses per pass of about 720
+  (bank = lag / 512). Accumulation costs 16 accesses per pass of about 734
   cycles. The search reads on most cycles for about 6,000 cycles.
 
 * The delay line holds 4,096 symbols of 3 bits, eight to a word. The largest
-  span in use is the bulk delay of 3,072 plus 122 window symbols, 7 symbols
-  in the packing register and 4 of stream lag, 3,205 symbols in all, which
-  leaves 891 spare.
+  span in use is the bulk delay of 3,072 plus 102 window symbols, 7 symbols
+  in the packing register and 4 of stream lag, 3,185 symbols in all, which
+  leaves 911 spare.
 
-* The tap master holds W = 120 taps of 48 bits (140 for 14 lanes) in 256
+* The tap master holds W = 100 taps of 48 bits (140 for 14 lanes) in 256
   words.
 
 Register accesses to a memory are served in the cycles that its unit leaves
-free. An access to capture waits at most one pass, about 720 cycles. In the
+free. An access to capture waits at most one pass, about 734 cycles. In the
 search, when the leaving and entering lags share a bank, that bank is read on
-each cycle for up to 512 - W = 392 steps, or 784 cycles (824 for 10 lanes).
+each cycle for up to 512 - W = 412 steps, or 824 cycles (784 for 12 lanes).
 Both keep the bound of 1,000 cycles in the interface specification, section
-6.3. A load or a snapshot holds the tap
-master for about W cycles.
+6.3. A load or a snapshot holds the tap master for about W cycles.
 
 The following rules apply to all macros.
 
@@ -334,16 +370,18 @@ Clock       Frequency   Period     Drives
 =========== =========== ========== ==========================================
 
 Each working tap is written once per sweep of W cycles, so each has an
-integrated clock gate (``sg13g2_slgcp_1`` through ``ec_clock_gate``), 120
-gates in all. The enable is the tap's write enable on the tap-write bus, and
-the test enable is ``scan_en``. A gate drives 48 flops, and the fanout
-limit of 8 in the kit gives each gated net a subtree of 48 / 8 = 6 buffers. The
-subtrees are built in the tree step and balanced against the ungated
-branches.
+integrated clock gate (``sg13g2_slgcp_1`` through ``ec_clock_gate``), 100
+gates at 10 lanes. One more gate clocks the symbol window, which shifts once
+per sample. The enable of a tap gate is its write enable on the tap-write
+bus, and the test enable of every gate is ``scan_en``. A tap gate drives 48
+flops, and the fanout limit of 8 in the kit gives each gated net a subtree of
+48 / 8 = 6 buffers. The subtrees are built in the tree step and balanced
+against the ungated branches.
 
-The macro clock pins are driven about 1 ns ahead of the registers around
-them. The clock is taken from an earlier point of the tree after the tree is
-built, and the offset is sized from the tap master (section 12.2).
+The macro clock pins are to be driven about 1 ns ahead of the registers
+around them. The clock is taken from an earlier point of the tree after the
+tree is built, and the offset is sized from the tap master (section 12.2).
+The tree step is not part of the flow yet.
 
 7 Resets
 ========
@@ -390,7 +428,7 @@ The held fields are a qualified crossing. The core sees the request level
 only after its second stage, which is at least one full core period after
 the first stage could have sampled it. Fields that settle within one core
 period (8.695 ns) are therefore stable when copied. The read data returns
-the same way, behind two ``reg_clk`` stages. Both are bounded by
+the same way, behind two ``reg_clk`` stages. Both directions are bounded by
 ``set_max_delay -ignore_clock_latency`` of one core period, with no hold
 check.
 
@@ -402,9 +440,11 @@ interface specification, section 7.
 9 Scan
 ======
 
-Scan is inserted after synthesis and the chains are stitched after placement.
-The three modes are ``func``, ``capture`` and ``shift``, and ``scan_mode`` is
-1 in the last two. The following table lists the chains.
+Synthesis keeps plain flops. The floorplan step replaces each flop by its
+scan flop on the same nets, and the chains are stitched by placed location
+after the first global placement, before the timing-driven placement. The
+three modes are ``func``, ``capture`` and ``shift``, and ``scan_mode`` is 1
+in the last two. The following table lists the chains.
 
 =========== =========== ================================================
 Chains      Clock       Content
@@ -413,12 +453,15 @@ Chains      Clock       Content
 7           ``reg_clk`` Register port logic
 =========== =========== ================================================
 
+The ``clk`` flops are split into seven vertical slabs of equal count, west
+to east. Each chain runs south along one half of its slab and north along
+the other, so both its ends lie at the north end, toward the scan pins.
 Each chain holds registers of one clock only, so no chain needs a lockup
-latch. No chain ends on the first stage of a synchronizer, and each chain
-ends near its ``scan_out`` pin on the north edge. With about 8,300 scan flops
-(5,760 of them working taps, an estimate from section 13), a core chain
-holds about 1,170 flops, and a load takes about 47 us at 25 MHz. The SRAM
-arrays are not in the chains and are reached through the register window.
+latch, and no chain ends on the first stage of a synchronizer. At the first
+placement (run 002) the block held 9,339 scan flops, 4,800 of them working
+taps, in core chains of 1,322 and 1,323 flops and a register chain of 79. A
+load of a core chain takes about 53 us at 25 MHz. The SRAM arrays are not in
+the chains and are reached through the register window.
 
 10 Floorplan and pins
 =====================
@@ -431,8 +474,8 @@ north-east notch for the front end's ADC interface and AGC takes 30% of the
 width and 40% of the height. The L therefore holds 1 - 0.3 x 0.4 = 88% of
 the box.
 
-Cells and macros fill 51% of the L. The cells take about 0.80 mm2 after the
-tree and repair (an estimate until the first synthesis), and the macros take
+Cells and macros fill 51% of the L. The plan estimated the cells at about
+0.80 mm2 after the tree and repair, and the macros take
 11 x 416.64 x 191.34 + 596.48 x 118.78 um2 = 0.948 mm2, 1.748 mm2 in all.
 The sizes follow.
 
@@ -441,10 +484,19 @@ The sizes follow.
    h   = sqrt(3.894 / 1.6) = 1,560 um
    w   = 1.6 x h = 2,496 um
 
-The notch is 0.3 w by 0.4 h, 749 by 624 um. Its south wall lies at y = 936
-um and its west wall at x = 1,747 um. Over the L the cells take 23% and the
-macros 28%. The box is set again from the first synthesis by the floorplan
-script, and the positions below follow it.
+The cells came out larger than estimated (section 13), so the floorplan
+settings size the box again from the first synthesis. The box is 2,660 by
+1,662.5 um, and the notch is 0.3 w by 0.4 h, 798 by 665 um, with its floor
+at y = 997.5 um and its west wall at x = 1,862 um. The die is the L itself,
+a six-corner polygon, so the notch holds no rows, grid or wires and its
+walls are die edges that carry pins. Rows stop 5.28 um (11 sites) inside the
+vertical edges and 3.78 um (one row) inside the horizontal ones.
+
+At the first placement (run 002) the L core of 3.854 mm2 held 0.928 mm2 of
+cells and 0.948 mm2 of macros, 48.7%. The cells are allowed to grow by 10%
+after placement for the clock tree, hold buffers and timing repair, which
+gives 51.1%. The floorplan check fails if that figure lies outside
+51% +- 3%.
 
 10.2 Second outline
 -------------------
@@ -453,13 +505,14 @@ The second outline gives up a full-height strip on the west side, from the
 same scan-inserted netlist. The strip raises utilization from 51% to 55.5%,
 so it takes 1 - 51 / 55.5 = 8.1% of the L.
 
-   strip area  = 0.081 x 3.427 = 0.278 mm2
-   strip width = 0.278 / 1.560 = 178 um (0.114 h)
+   strip area  = 0.081 x 3.892 = 0.315 mm2
+   strip width = 0.315 / 1.6625 = 189.5 um (0.114 h)
 
-The second box is 2,318 by 1,560 um, and the notch keeps its size and its
-place at the east edge. The base plan keeps the strip free of macros and of
-north pins, and places all macros at x = 200 um or more, 22 um clear of the
-new west edge.
+The second box is 2,470.5 by 1,662.5 um, and the notch keeps its size and
+its place at the east edge. The first placement projects 55.6% for it (run
+002). The base floorplan keeps the strip free of macros and of north pins,
+and places all macros at x = 210.2 um or more, 20.7 um clear of the new west
+edge.
 
 10.3 Macros
 -----------
@@ -467,106 +520,150 @@ new west edge.
 Every macro is placed unrotated, in R0 with its pins south or in MX with its
 pins north. Its signal pins are on one long edge (Metal2), and its supply
 pins are Metal4 stripes across the short side, which only horizontal Metal5
-straps can cross (section 11). Macros in a row stand 40 um apart. A macro
-whose pins face another macro or the die edge has a channel of 110 um or more
-in front of them for its registers. The following table gives the placement
-in the estimated box, with x from the west edge and y from the south edge.
+straps can cross (section 11). Macros in a row stand 40 um apart and about
+10 um from the die edge. A macro whose pins face another macro or the die
+edge has a channel of 110 um or more in front of them for its registers.
+The floorplan script places the macros by group and bank on the site and
+row grid, as the following table gives, with x from the west edge and y from
+the south edge.
 
-========================= ========================= ================ ======= =========
-Macros                    Place                     x (um)           y (um)  Pins face
-========================= ========================= ================ ======= =========
-Profile 0 to 2, capture 0 South row                 200 to 1,987     10      North
-Capture 1, 2, 3           East column of the        2,063 to 2,480   10,     North
-                          south-east leg                             320,
-                                                                     630
-Profile 3, 4, 5           North row of the west leg 200, 657, 1,194  1,359   South
-Delay line                West of the notch wall,   1,323 to 1,740   960     South
+========================= ========================= ==================== ========= =========
+Macros                    Place                     x (um)               y (um)    Pins face
+========================= ========================= ==================== ========= =========
+Profile 0, 1, 2           South row, west part      210.2, 666.7,        11.3      North
+                                                    1,123.1
+Capture 0                 South row, east end       1,767.3              11.3      North
+Capture 1, 2, 3           East column of the        2,223.8              11.3,     North
+                          south-east leg                                 340.2,
+                                                                         669.1
+Profile 3, 4, 5           North row of the west leg 210.2, 666.7,        1,462.9   South
+                                                    1,203.3
+Delay line                West of the notch wall,   1,405.9              1,020.6   South
                           above its inner corner
-Tap master                Under the north row's     200 to 796       1,100   South
+Tap master                Under the north row's     210.2                1,202.0   South
                           west end
-========================= ========================= ================ ======= =========
+========================= ========================= ==================== ========= =========
 
-The rows and channels are checked against the LEF sizes (512x32: 416.64 by
-191.34 um, 256x48: 596.48 by 118.78 um) as follows.
+The rows and channels follow from the LEF sizes (512x32: 416.64 by 191.34
+um, 256x48: 596.48 by 118.78 um).
 
-* South row. Four macros and three gaps take 4 x 416.64 + 3 x 40 = 1,787 um,
-  from x = 200 to 1,987, which leaves 76 um before the east column.
+* South row. Capture 0 stands 40 um west of the east column, so all four
+  capture banks sit beside the correlator. This departs from the first
+  table, which placed it against profile 2, and leaves 227.5 um of open
+  rows between profile 2 and capture 0.
 
-* East column. The macros span y = 10 to 201, 320 to 511 and 630 to 821. The
-  channels in front of their pins are 119, 119 and 115 um, the last one up to
-  the notch's south wall at 936. The column ends 16 um inside the east edge.
+* East column. Three macros take 574.0 um of the 987.5 um between the edge
+  margin and the notch floor, so each has a channel of about 137.5 um in
+  front of its pins, the last one up to the notch floor. The column ends
+  19.6 um inside the east edge.
 
-* North row. The macros end at x = 617, 1,074 and 1,611. The gap of 40 um
-  after profile 3 is a plain row gap, the 120 um between profile 4 and
-  profile 5 is the north pin zone, and 137 um remain before the notch's west
-  wall. Placed 10 um below the north edge, the row spans y = 1,359 to 1,550.
+* North row. Profile 3 and 4 stand 40 um apart. The north pin zone is the
+  120 um between profile 4 and profile 5 (x = 1,083.3 to 1,203.3), and
+  242 um remain before the notch wall.
 
-* Channels of the north row. The top of the tap master is at 1,219, which leaves
-  a channel of 140 um in front of profile 3 and 4. The top of the delay line is at
-  1,151, which leaves 207 um in front of profile 5.
+* Channels of the north row. The top of the tap master is at 1,320.8, which
+  leaves a channel of 142.0 um in front of profile 3 and 4 (140 um set). The
+  top of the delay line is at 1,211.9, which leaves 250.9 um in front of
+  profile 5.
 
-* Delay line and tap master. Their pins face south into open core. The delay
-  line ends 7 um west of the notch wall. The tap master ends 22 um inside the
-  second outline's west edge, away from the output pins at mid-height.
+* Delay line and tap master. Their pins face south into open core. The
+  delay line ends 39.5 um west of the notch wall and stands 23.1 um above the
+  notch floor. The gap to the wall was first 10 um, which jammed at the
+  first placement and was widened to 40 um (run 002). The tap master ends at
+  x = 806.7, away from the output pins at mid-height.
 
-The floorplan script places the macros by query, scales the positions to the
-final box and checks each row, channel and orientation.
+Each macro has a hard keep-out of 10 um on every side. A gap narrower than
+55 um (half a pin channel) to a neighbour or to the die edge is blocked
+whole, so no cell is left in a sliver, and no rows lie under the macros and
+their keep-outs. A soft keep-out of 30 um stands in front of each pin edge,
+beyond the hard one. Global placement keeps cells out of it, and
+legalization may use it. The placement density is 0.55. Both values came
+from the first placement, where the trial route overflowed without them
+(run 002).
 
 10.4 Pins
 ---------
 
 Pins are grouped by interface, each on the edge next to the logic that
-serves it. North and notch pins are on Metal4, east and west pins on Metal3.
-The following table lists the pin groups.
+serves it. Pins on the north edge and the notch floor alternate between
+Metal2 and Metal4, and pins on the east and west edges use Metal3. Each pin
+is 0.3 by 1.0 um and lies on the routing tracks. The following table gives
+the pin groups as placed.
 
-================= ===== ===================== =================================
-Interface         Pins  Edge                  Position
-================= ===== ===================== =================================
-Received samples  21    Notch south wall      x about 1,800 to 2,000
-Transmit symbols  6     East                  y about 840 to 920, top channel
-Cancelled samples 21    West                  Mid-height, clear of the tap
-                                              master in both outlines
-Register port     75    North                 Pin zone, x 1,074 to 1,194
-Clocks, resets    4     North                 Pin zone
-Scan              18    North                 Pin zone
-================= ===== ===================== =================================
+================= ===== ========================== ================== ============
+Interface         Pins  Edge                       Span (um)          Layers
+================= ===== ========================== ================== ============
+Received samples  21    Notch floor, y = 997.5     x 1,911.8 to       Metal2,
+                                                   2,112.0            Metal4
+Transmit symbols  6     East, channel above        y 880.3 to 982.4   Metal3
+                        capture 3
+Cancelled samples 21    West, mid-height           y 731.2 to 931.1   Metal3
+Register port     75    North pin zone             x 1,099.2 to       Metal2,
+                                                   1,170.2            Metal4
+Clocks, resets    4     North pin zone             x 1,097.3 and      Metal2,
+                                                   1,098.2 (reg_clk,  Metal4
+                                                   reg_rst_n),
+                                                   1,171.2 and
+                                                   1,172.2 (clk,
+                                                   rst_n)
+Scan              18    North pin zone             x 1,173.1 to       Metal2,
+                                                   1,189.4            Metal4
+================= ===== ========================== ================== ============
 
-The north zone holds 97 pins in 120 um, 1.24 um a pin, or about 2.6 Metal4
-tracks at the pitch of 0.48 um. Both inputs arrive at the north-east corner
-of the south-east leg, where the port registers and the capture control sit.
-In the second outline the north, east and notch pins keep their positions,
-and the west pins move in with the edge and keep their order and layer.
+The north zone holds 97 pins at a pitch of 0.96 um, two tracks of 0.48 um,
+in 92.2 um of its 120 um, and the flow stops if they do not fit 10 um clear
+of both macros. Both inputs arrive at the north-east corner of the
+south-east leg, where the port registers and the capture control sit. In
+the second outline the north, east and notch pins keep their positions, and
+the west pins move in with the edge and keep their order and layer.
 
 10.5 Logic placement
 --------------------
 
-The logic follows the data flow. The south-east leg holds the port registers
-of both inputs, capture control and the correlator beside the capture banks.
-The middle of the west leg holds the lanes, with the adder tree, subtractor
-and LMS on their west side. The output registers sit in the west strip beside
-their pins and move in with the edge in the second outline. The register
-port logic and the core registers sit below the north pin zone. Global
-routing is checked at the mouths of the channels before any detailed route.
+The logic follows the data flow. Region guides draw the port registers to
+within 60 um of their pins: the received samples under the notch floor, the
+transmit symbols into the top channel of the capture column and the output
+registers into the west strip, from which they move in with the edge in the
+second outline. The register port logic is guided below the north pin zone.
+The core registers are left unguided, because guiding them there too put 185
+tracks of overflow in front of the north row's pins (run 002). The lanes,
+the sum tree and the LMS settle in the middle of the west leg, and the
+correlator beside the capture banks. A trial global route after placement
+checks the channels before any detailed route. At the first placement it had
+no overflow, with 19.2% usage and at most 90% in one gcell beside the delay
+line (run 002).
 
 11 Power grid
 =============
 
-Signals route on Metal1 to Metal5. The grid has Metal1 rails, horizontal
-Metal5 straps and vertical TopMetal1 straps. The TopMetal1 straps are the
-block's supply pins (``VDD`` and ``VSS``), and TopMetal2 is left to the chip.
+Signals route on Metal2 to Metal5. The grid has Metal1 rails along the rows,
+vertical TopMetal1 straps over the whole L and horizontal Metal5 straps over
+the macros only. The TopMetal1 straps are the block's supply pins (``VDD``
+and ``VSS``), 2.2 um wide and 50.4 um apart for each net, with ``VDD`` 25.2
+um east of each ``VSS`` strap. The rails reach them through via stacks.
+TopMetal2 is left to the chip.
 
 Each macro has Metal4 supply stripes across its short side. ``VSS!`` runs the
 full height, ``VDD!`` covers the 38.8 um next to the pin edge and
 ``VDDARRAY!`` the 145.9 um at the far edge. Rotated by 90 degrees, a macro
 would turn these stripes parallel to the Metal5 straps, which could then not
-reach them. The macro grid therefore places Metal5 straps by query over each
-of the three bands, and does not rely on a strap pitch, which at over 36 um
-could miss the ``VDD!`` band. ``VDD!`` and ``VDDARRAY!`` join ``VDD``.
+reach them. The grid of each macro therefore places 5 um Metal5 straps by
+query over the bands common to all stripes of a pin: one ``VDD`` strap in the
+``VDD!`` band, one for each started 75 um of the ``VDDARRAY!`` band and a
+``VSS`` strap between each pair. It does not rely on a strap pitch, which at
+over 36 um could miss the ``VDD!`` band. Each strap connects down to the
+stripes and up to TopMetal1, and ``VDD!`` and ``VDDARRAY!`` join ``VDD``.
+
+The plan had Metal5 straps over the whole block. Over the rows they would sit
+on the via stacks from the rails to TopMetal1 and leave rails unconnected,
+so Metal5 carries supply only over the macros. At the first placement the
+floorplan check found all 36 macro supply pins reached and supply wires on
+Metal1, Metal5 and TopMetal1 only (run 002).
 
 The static drop limit is 3% per rail. At the typical supply of 1.20 V that is
 36 mV on ``VDD`` and 36 mV on ``VSS``, counted from the TopMetal1 pins. The
 drop of the chip grid above those pins adds to it and is budgeted by the
-chip. The measured drop is given in the runs record.
+chip. The drop is not measured yet, because there is no routed layout.
 
 12 Timing budget
 ================
@@ -604,8 +701,9 @@ Hold into the macros is 0.92 to 1.0 ns at the slow corner at real clock
 slews, and 1.07 to 1.13 ns on the tap master's data. The early clock is sized
 from the tap master, so with an offset of 1.0 ns the launching register's
 clock-to-output and wire must add 1.13 + 0.10 - 1.0 = 0.23 ns for the hold
-margin of 0.1 ns. That margin is reported for each macro input at the slow
-and fast corners.
+margin of 0.1 ns. That margin is to be reported for each macro input at the
+slow and fast corners. With ideal clocks at the first placement, hold into
+the macros was -0.50 ns (run 002), the gap that the early clock closes.
 
 12.3 Crossings and long wires
 -----------------------------
@@ -613,47 +711,65 @@ and fast corners.
 The register crossing and the reset inputs are bounded by one core period
 (section 8). The long wires are register to register: the received sample
 from the notch to the subtractor, the symbol window and the tap-write bus
-that fan out to all lanes, the lane sums that converge on the tree, and the
-profile traffic from the south-east leg to the north row. Each gets a
-pipeline register where placement shows that it needs one, within the
-schedule of section 3. The sample path has only the transit register for
-this.
+that fan out to all lanes, the lane products that converge on the sum tree,
+and the profile traffic from the south-east leg to the north row. The sample
+path has only the transit register for this.
+
+At the first placement (run 002, ideal clocks) the worst setup slack was
++0.101 ns, on the lane products fed by the shared LMS tap select, which spent
+2.3 ns in buffering the select out to every lane. The capture and profile
+read data had +0.58 and +0.69 ns and the sum tree +0.75 ns. Each lane now
+loads its own copy of the select, and the sum tree adds at most three words a
+stage (one stage more than placed in run 002). The runs record has no
+placement of this RTL yet.
 
 13 Sizes
 ========
 
-Cells are counted at the first synthesis. The planned split is given in the
-following table so that a unit that runs far over is seen early. All figures
-are estimates.
+Cells were counted by unit at the first synthesis (run 001), for 12 lanes and
+for the 10 lanes in use, against the planned split in the following table.
+The counts are taken from a synthesis that keeps the unit borders, so their
+totals exceed the flat netlists of 43,112 cells at 12 lanes and 38,637 at 10.
 
-============================================== ==========
-Unit group                                     Cells
-============================================== ==========
-Lanes (12 x about 1,300, 480 tap flops each)   15,600
-LMS, symbol window, tree, subtractor, ports    3,800
-Correlator, pattern, capture, profile, search  6,500
-Delay line, tap master control, sequencer      1,800
-Registers, register port and crossing          2,000
-Total                                          29,700
-============================================== ==========
+==================================================== ============ ============ ============ ============
+Plan group                                           Planned, 12  Counted, 12  Planned, 10  Counted, 10
+==================================================== ============ ============ ============ ============
+Lanes                                                15,600       28,236       13,000       19,060
+LMS, symbol window, tree, subtractor, ports          3,800        7,820        3,800        6,704
+Correlator, pattern, capture, profile, window search 6,500        11,099       6,500        9,179
+Delay line, tap master control, sequencer            1,800        1,327        1,800        1,512
+Registers, register port and crossing                2,000        1,993        2,000        1,974
+Unit tops                                                         1,091                     961
+Total                                                29,700       51,566       27,100       39,390
+==================================================== ============ ============ ============ ============
+
+A lane was planned at 1,300 cells and counts 1,906 at 10 lanes. Its ten
+48-bit taps take 480 flops and ten clock gates, the tap select is a
+10:1 multiplexer of 48 bits, and the two 24x4 products take several hundred
+cells more. Every accepted lane count exceeds the planned 31,000 cells, and
+10 lanes, the smallest, come nearest. The design is still about 1.25 times
+the plan, and the estimate is not met. The later per-lane select copies (four
+flops a lane) and the third sum-tree stage (178 flops) are not in these
+counts.
 
 Buffers are counted apart, because the fanout limit of 8 binds three wide
 nets. A fanout-8 tree over N sinks needs about N / 8 + N / 64 + ... = N / 7
-buffers. The following table gives the estimate.
+buffers. The following table gives the estimate at 10 lanes.
 
 =========================== =========== =======================================
 Net                         Buffers     Basis
 =========================== =========== =======================================
-Gated clock subtrees        720         120 gates x 48 flops / 8
-Tap-write bus               860         48 data bits, each to 120 taps, with
-                                        15 + 2 + 1 buffers a bit
-``scan_en``                 1,200       About 8,300 scan flops and 120 gates,
+Gated clock subtrees        640         100 gates x 48 flops / 8, and 306
+                                        window flops / 8
+Tap-write bus               770         48 data bits, each to 100 taps, with
+                                        13 + 2 + 1 buffers a bit
+``scan_en``                 1,350       9,339 scan flops and 101 gates,
                                         divided by 7
 Hold buffers, macro inputs  about 200   The rest of the allowance
-Total                       about 3,000
+Total                       about 2,960
 =========================== =========== =======================================
 
-The block then holds about 32,700 cells, 5% above the planned 31,000, and the
-buffers take 15 to 20% of the cell area, which the 0.80 mm2 of section 10.1
-includes. The measured counts after synthesis and after the tree are given
-in the runs record.
+At the first placement the design repair and the port buffers had already
+added 7,614 cells, from 38,637 at synthesis to 46,251 (runs 001 and 002),
+before any clock tree. The cells took 0.928 mm2, against the 0.80 mm2 that
+section 10.1 first assumed after the tree.

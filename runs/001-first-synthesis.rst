@@ -8,7 +8,8 @@ Run 001: first synthesis at 12 lanes
 The whole RTL was synthesized for the first time, from the working tree
 just before its first commit (3d1305d and a4c4724), with
 ``LANES`` = 12, at the slow corner with the registers kept as written. The
-netlist held 43,112 cells and 10,469 registers (1.77 mm2 of cells) with a
+netlist held 43,112 cells and 10,469 registers (0.83 mm2 of cells, 1.77
+mm2 with the macros) with a
 worst slack of -0.96 ns by ideal clocks and fan-out wires, on the adder that
 gathers the lane products in the sum tree.
 
@@ -66,7 +67,7 @@ Decision: ``LANES`` was set to 10, the smallest accepted count, which comes
 nearest the planned 31,000 cells (commit "Set LANES to 10").
 
 At 10 lanes, from commit 7326b2d, the synthesized netlist holds 38,637
-cells and 9,339 registers (1.69 mm2), and the count by unit is as follows.
+cells and 9,339 registers (0.74 mm2 of cells, 1.69 mm2 with the macros), and the count by unit is as follows.
 
 ==================================================== ======== ======== ======
 Plan group                                            Planned  Counted  Ratio

@@ -13,8 +13,8 @@ the standard-cell area in mm2. Each run has a record beside this file.
 ==== ========================== ======== ============ ======= ====== ====== ======== ===== ======= =====================
 Run  Stage reached              Commit   Cells        WNS     TNS    Hold   Overflow DRC   Area    Record
 ==== ========================== ======== ============ ======= ====== ====== ======== ===== ======= =====================
-001  Synthesis, 12 lanes        none     43,112       -0.96   -82.8  -      -        -     1.77    001-first-synthesis
-001  Synthesis, 10 lanes        7326b2d  38,637       -0.98   -85.5  -      -        -     1.69    001-first-synthesis
+001  Synthesis, 12 lanes        none     43,112       -0.96   -82.8  -      -        -     0.83    001-first-synthesis
+001  Synthesis, 10 lanes        7326b2d  38,637       -0.98   -85.5  -      -        -     0.74    001-first-synthesis
 002  Global placement           7326b2d  46,251       +0.101  0      -0.50  0        -     0.93    002-first-placement
 003  Global placement           5602691  46,326       +0.599  0      -      3        -     0.94    003-select-copies
 ==== ========================== ======== ============ ======= ====== ====== ======== ===== ======= =====================
