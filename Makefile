@@ -33,7 +33,7 @@ export SLOW_MACRO_LIBS := $(MACRO_LIBS)
 export TECH_LEF CELL_LEF MACRO_LEFS SYNTH_THREADS
 
 .PHONY: all synth counts floorplan place early equiv check-floorplan congestion picture doc-picture-placed \
-        bench ci ci-flow test-checks test-flow-checks check-floorplan-bad clean FORCE
+        bench function ci ci-flow test-checks test-flow-checks check-floorplan-bad clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -192,9 +192,15 @@ doc-picture-placed: $(PLACE_DEF) $(SCRIPTS)/picture.tcl
 bench:
 	$(SIGNOFF_TOOL) run $(SIGNOFF) --only lock,design,bench --out build/signoff/bench
 
+# Since the RTL freeze, CI also holds the bench to coverage and mutants
+FUNCTION_JOBS := 12
+
+function:
+	$(SIGNOFF_TOOL) run $(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(FUNCTION_JOBS) --out build/signoff/function
+
 ci-flow: place equiv early check-floorplan
 
-ci: bench ci-flow
+ci: function ci-flow
 
 # ----------------------------------------------------------------------------
 # Bad inputs

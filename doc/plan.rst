@@ -17,6 +17,10 @@ hard block in IHP SG13G2, clocked at 115 MHz, with 12 single-port SRAMs in an
 L-shaped die. The first synthesis gave 38,637 standard cells against about
 31,000 planned (section 13).
 
+The RTL is frozen at commit 20e1295. A later change to it needs a reason
+from a report, a review or a failing test, given in its commit and in the
+runs record.
+
 The design has two halves that share the clock and the registers. The
 estimator runs once per start command. At each transmit field sync it
 captures received samples, correlates them against the 704-symbol field-sync
