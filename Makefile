@@ -245,3 +245,4 @@ clean:
 
 # Simulation checks of the scan chains and of unknowns after reset
 include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
+include flow/backend.mk

@@ -1,0 +1,154 @@
+# ============================================================================
+# backend.mk : clock tree to GDS, views and sign-off runs
+# ============================================================================
+
+# Included by the Makefile after its placement stage, whose variables,
+# stamps and tool commands it uses. The thread count stays fixed, so that
+# results do not move with the machine's load.
+BACKEND_THREADS := 4
+BACKEND_RUN      = $(PNR_TOOL) -no_init -threads $(BACKEND_THREADS) -exit
+BACKEND_FAILS   := 'FLOW FAIL|ERROR|Error'
+
+.PHONY: cts route final gds views pictures signoff timing
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+
+CTS_DIR    := $(BUILD)/cts
+CTS_DB     := $(CTS_DIR)/$(DESIGN).odb
+CTS_IN     := $(PLACE_DB) $(SDC) $(SETTINGS) $(SCRIPTS)/cts.tcl
+
+$(CTS_DIR)/inputs.sha: $(PLACE_DB) FORCE
+	$(call stamp,$(CTS_IN),$(BACKEND_RUN) $(TOOL_VERSIONS))
+
+$(CTS_DB): $(CTS_DIR)/inputs.sha
+	BUILD_DIR=$(CTS_DIR) PLACED_DB=$(PLACE_DB) $(BACKEND_RUN) $(SCRIPTS)/cts.tcl > $(CTS_DIR)/cts.log 2>&1 \
+	    || { grep -E $(BACKEND_FAILS) $(CTS_DIR)/cts.log | head -40; exit 1; }
+	@grep -E '^cts:' $(CTS_DIR)/cts.log
+
+cts: $(CTS_DB)
+
+# ----------------------------------------------------------------------------
+# Global route, antennas, detailed route
+# ----------------------------------------------------------------------------
+
+ROUTED_DIR := $(BUILD)/route
+ROUTED_DB  := $(ROUTED_DIR)/$(DESIGN).odb
+ROUTED_IN  := $(CTS_DB) $(SDC) $(SETTINGS) $(SCRIPTS)/route.tcl
+
+$(ROUTED_DIR)/inputs.sha: $(CTS_DB) FORCE
+	$(call stamp,$(ROUTED_IN),$(BACKEND_RUN) $(TOOL_VERSIONS))
+
+$(ROUTED_DB) $(ROUTED_DIR)/global_route.def &: $(ROUTED_DIR)/inputs.sha
+	BUILD_DIR=$(ROUTED_DIR) CTS_DB=$(CTS_DB) $(BACKEND_RUN) $(SCRIPTS)/route.tcl > $(ROUTED_DIR)/route.log 2>&1 \
+	    || { grep -E $(BACKEND_FAILS) $(ROUTED_DIR)/route.log | head -40; exit 1; }
+	@grep -E '^(route|global_route|repaired):' $(ROUTED_DIR)/route.log
+
+route: $(ROUTED_DB)
+
+# ----------------------------------------------------------------------------
+# Fill, final database, netlist and parasitics
+# ----------------------------------------------------------------------------
+
+FINAL_DIR  := $(BUILD)/final
+FINAL_DB   := $(FINAL_DIR)/$(DESIGN).odb
+FINAL_DEF  := $(FINAL_DIR)/$(DESIGN).def
+FINAL_NET  := $(FINAL_DIR)/$(DESIGN).v
+FINAL_SPEF := $(FINAL_DIR)/$(DESIGN).spef
+FINAL_IN   := $(ROUTED_DB) $(SDC) $(SETTINGS) $(SCRIPTS)/finish.tcl
+
+$(FINAL_DIR)/inputs.sha: $(ROUTED_DB) FORCE
+	$(call stamp,$(FINAL_IN),$(BACKEND_RUN) $(TOOL_VERSIONS))
+
+$(FINAL_DB) $(FINAL_DEF) $(FINAL_NET) $(FINAL_SPEF) &: $(FINAL_DIR)/inputs.sha
+	BUILD_DIR=$(FINAL_DIR) ROUTED_DB=$(ROUTED_DB) $(BACKEND_RUN) $(SCRIPTS)/finish.tcl > $(FINAL_DIR)/finish.log 2>&1 \
+	    || { grep -E $(BACKEND_FAILS) $(FINAL_DIR)/finish.log | head -40; exit 1; }
+	@grep -E '^final:' $(FINAL_DIR)/finish.log
+
+final: $(FINAL_DB)
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# Cell and SRAM layouts from the kit; its SRAM bit cells ship empty
+FINAL_GDS  := $(FINAL_DIR)/$(DESIGN).gds
+KIT_GDS    := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+              $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
+GDS_EMPTY  := 'RM_IHPSG13_1P_BITKIT_16x2_.*'
+GDS_DIR    := $(BUILD)/gds
+
+$(GDS_DIR)/inputs.sha: $(FINAL_DEF) FORCE
+	$(call stamp,$(FINAL_DEF) $(KIT_GDS) scripts/merge_gds.py,$(PYTHON_EXE))
+
+$(FINAL_GDS): $(GDS_DIR)/inputs.sha
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(FINAL_DEF) --top $(DESIGN) \
+	    --lyt $(PLATFORM)/sg13g2.lyt --map $(PLATFORM)/sg13g2.map \
+	    --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --gds $(KIT_GDS) \
+	    --allow-empty $(GDS_EMPTY) --out $@ > $(GDS_DIR)/merge.log 2>&1 \
+	    || { tail -20 $(GDS_DIR)/merge.log; rm -f $@; exit 1; }
+	@grep '^merge_gds:' $(GDS_DIR)/merge.log
+
+gds: $(FINAL_GDS)
+
+# ----------------------------------------------------------------------------
+# Views: abstract LEF and one Liberty file a corner
+# ----------------------------------------------------------------------------
+
+VIEWS_DIR  := $(BUILD)/views
+VIEW_CORNERS := slow typ fast
+VIEW_LIBS  := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
+
+$(VIEWS_DIR)/inputs.sha: $(FINAL_DB) FORCE
+	$(call stamp,$(FINAL_DB) $(FINAL_SPEF) $(SDC) $(SCRIPTS)/views.tcl,$(BACKEND_RUN) $(TOOL_VERSIONS) $(VIEW_CORNERS))
+
+# Each corner in a session of its own
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/inputs.sha
+	BUILD_DIR=$(VIEWS_DIR) VIEW_CORNER=$* FINAL_DB=$(FINAL_DB) SPEF_FILE=$(FINAL_SPEF) \
+	    $(BACKEND_RUN) $(SCRIPTS)/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 \
+	    || { grep -E $(BACKEND_FAILS) $(VIEWS_DIR)/views_$*.log | head -40; exit 1; }
+
+# The slow corner's session writes the abstract too
+$(VIEWS_DIR)/$(DESIGN).lef: $(VIEWS_DIR)/$(DESIGN)_slow.lib
+	@test -s $@
+
+views: $(VIEW_LIBS) $(VIEWS_DIR)/$(DESIGN).lef
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+CONGESTION_PICTURE := $(ROUTED_DIR)/congestion.png
+LAYOUT_PICTURE     := $(FINAL_DIR)/layout.png
+
+$(CONGESTION_PICTURE): $(ROUTED_DIR)/global_route.def $(SCRIPTS)/congestion_picture.tcl
+	DEF_FILE=$< ROUTE_SETTINGS=$(ROUTED_DIR)/route_settings.tcl IMAGE_FILE=$@ \
+	    $(VIEW_RUN) $(SCRIPTS)/congestion_picture.tcl > $(ROUTED_DIR)/congestion_picture.log 2>&1
+	@test -s $@
+
+$(LAYOUT_PICTURE): $(FINAL_DEF) $(SCRIPTS)/picture.tcl
+	DEF_FILE=$< IMAGE_FILE=$@ $(VIEW_RUN) $(SCRIPTS)/picture.tcl > $(FINAL_DIR)/picture.log 2>&1
+	@test -s $@
+
+pictures: $(CONGESTION_PICTURE) $(LAYOUT_PICTURE)
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+SIGNOFF_DIR := build/signoff/$(DESIGN)
+SIGNOFF_LOG := build/signoff/$(DESIGN).log
+SIGNOFF_PID := build/signoff/$(DESIGN).pid
+
+# The whole run takes long: it goes to the background, one at a time
+signoff: $(FINAL_DEF) $(FINAL_GDS)
+	@mkdir -p build/signoff
+	@if [ -s $(SIGNOFF_PID) ] && kill -0 $$(cat $(SIGNOFF_PID)) 2>/dev/null; then \
+	    echo "signoff: run $$(cat $(SIGNOFF_PID)) is still going, see $(SIGNOFF_LOG)"; exit 1; fi
+	nohup $(SIGNOFF_TOOL) run $(SIGNOFF) --out $(SIGNOFF_DIR) -j $(BACKEND_THREADS) > $(SIGNOFF_LOG) 2>&1 & \
+	    echo $$! > $(SIGNOFF_PID)
+	@echo "signoff: started $$(cat $(SIGNOFF_PID)), report in $(SIGNOFF_DIR)/report.json"
+
+timing: $(FINAL_DEF)
+	$(SIGNOFF_TOOL) run $(SIGNOFF) --only slack,electrical,clocks --out build/signoff/timing -j $(BACKEND_THREADS)

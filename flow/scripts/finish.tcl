@@ -1,0 +1,125 @@
+# ============================================================================
+# finish.tcl : fill cells, final database, netlist and parasitics
+# ============================================================================
+
+set flow_root [file normalize [file join [file dirname [info script]] .. ..]]
+source $flow_root/flow/settings/hawkmoth_ec.tcl
+
+set build_dir $::env(BUILD_DIR)
+file mkdir $build_dir
+
+# ----------------------------------------------------------------------------
+# Libraries at the slow and fast corners
+# ----------------------------------------------------------------------------
+
+# SRAM views come from the kit: the flow platform's copy of the tap master's
+# Liberty gives its read data a capacitance limit of 6.4e-14 pF, which no
+# load meets, so repair gives up on those nets
+set corner_libraries {
+    slow  slow_1p08V_125C  slow_1p08V_125C
+    fast  fast_1p32V_m40C  fast_1p32V_m55C
+}
+define_corners slow fast
+foreach {corner cell_corner macro_corner} $corner_libraries {
+    read_liberty -corner $corner [string map [list slow_1p08V_125C $cell_corner] $slow_cell_lib]
+    foreach master $macro_masters {
+        read_liberty -corner $corner $kit_ref/sg13g2_sram/lib/${master}_$macro_corner.lib
+    }
+}
+
+read_db $::env(ROUTED_DB)
+set MODE func
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $layer_rc_file
+
+set block [ord::get_db_block]
+
+proc stop_flow {message} {
+    puts "FLOW FAIL: $message"
+    exit 1
+}
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# Plain fill cells only: the kit's decap cells break rule M1.b
+set fill_cells {
+    sg13g2_fill_8
+    sg13g2_fill_4
+    sg13g2_fill_2
+    sg13g2_fill_1
+}
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+drt::check_drc -output_file $build_dir/final_drc.rpt
+set drc_report [open $build_dir/final_drc.rpt]
+set violations [regexp -all -line {^violation type} [read $drc_report]]
+close $drc_report
+set antennas [check_antennas]
+
+# ----------------------------------------------------------------------------
+# Write
+# ----------------------------------------------------------------------------
+
+# The database and DEF go out before extraction, which drops the router's
+# patches
+write_db      $build_dir/$design_name.odb
+write_def     $build_dir/$design_name.def
+write_verilog -remove_cells $fill_cells $build_dir/$design_name.v
+write_sdc     $build_dir/$design_name.sdc
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/$design_name.spef
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+read_spef $build_dir/$design_name.spef
+set summary {}
+foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    lappend summary [format "final: %-4s setup WNS %7.3f TNS %9.3f, hold WNS %7.3f TNS %9.3f" $corner \
+        [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+        [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+}
+lappend summary "final: $violations router violations, $antennas antenna violations"
+
+# Hold into every SRAM, against the margin of 0.1 ns, on extracted wires
+set report [open $build_dir/sram_hold.rpt w]
+puts $report [format "%-52s %8s %8s" SRAM slow fast]
+set worst 1e9
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set inputs [get_pins [$inst getName]/A_* -filter "direction == input"]
+    set line [format "%-52s" [$inst getName]]
+    foreach corner {slow fast} {
+        set path [lindex [find_timing_paths -path_delay min -scenes $corner -to $inputs] 0]
+        if {$path eq ""} {
+            stop_flow "no hold check into [$inst getName] at the $corner corner"
+        }
+        set slack [sta::time_sta_ui [$path slack]]
+        set worst [expr {min($worst, $slack)}]
+        append line [format " %8.3f" $slack]
+    }
+    puts $report $line
+}
+close $report
+lappend summary [format "final: SRAM inputs worst hold slack %.3f ns" $worst]
+set report [open $build_dir/summary.rpt w]
+foreach line $summary {
+    puts $line
+    puts $report $line
+}
+close $report
