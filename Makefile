@@ -246,3 +246,9 @@ clean:
 # Simulation checks of the scan chains and of unknowns after reset
 include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
 include flow/backend.mk
+
+# The project's own checks on the routed block
+final-checks: $(FINAL_DEF) $(FINAL_NET)
+	CHECK_STAGE=routed DEF_FILE=$(FINAL_DEF) $(VIEW_RUN) scripts/check_floorplan.tcl
+	$(MAKE) xcheck-netlist NETLIST=$(FINAL_NET)
+	$(MAKE) scan-sim NETLIST=$(FINAL_NET)

@@ -125,6 +125,10 @@ foreach inst [$block getInsts] {
         lappend plain_flops $inst
     }
 }
+# A routed block has all its cells, so nothing is added to it
+if {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "routed"} {
+    set growth_after_place 0.0
+}
 set placed_pct    [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set projected_pct [expr {100.0 * ($cell_area * (1 + $growth_after_place) + $macro_area) / $core_area}]
 set narrow_area   [expr {$core_area - $west_strip_width * $core_height}]
@@ -412,7 +416,7 @@ proc scan_loads {net} {
             set master [[$inst getMaster] getName]
             if {$pin eq "SCD"} {
                 lappend found [list flop $inst]
-            } elseif {[string match sg13g2_buf_* $master]} {
+            } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
                 lappend nets [[$inst findITerm X] getNet]
             } elseif {[string match sg13g2_inv_* $master]} {
                 lappend nets [[$inst findITerm Y] getNet]

@@ -14,7 +14,7 @@ module xcheck_tb;
     localparam realtime REGISTER_HALF = 20.0;
     localparam realtime TEST_HALF     = 20.0;
 
-    localparam int          LANES       = 12;
+    localparam int          LANES       = 10;
     localparam logic [31:0] ID_VALUE    = {16'h4845, 8'(LANES), 8'h01};
     localparam int          SAMPLES     = 12;
     localparam int          ACK_TIMEOUT = 400;
