@@ -114,7 +114,7 @@ PLACE_DB   := $(PLACE_DIR)/$(DESIGN).odb
 PLACE_DEF  := $(PLACE_DIR)/$(DESIGN).def
 PLACE_NET  := $(PLACE_DIR)/$(DESIGN).v
 PLACE_IN   := $(FLOOR_DB) $(LAYOUT_IN) $(SCRIPTS)/place.tcl $(SCRIPTS)/port_registers.tcl \
-              $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/check_modes.tcl
+              $(SCRIPTS)/sram_registers.tcl $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/check_modes.tcl
 
 $(PLACE_DIR)/inputs.sha: $(FLOOR_DB) FORCE
 	$(call stamp,$(PLACE_IN),$(PNR_RUN) $(TOOL_VERSIONS))
@@ -252,3 +252,14 @@ final-checks: $(FINAL_DEF) $(FINAL_NET)
 	CHECK_STAGE=routed DEF_FILE=$(FINAL_DEF) $(VIEW_RUN) scripts/check_floorplan.tcl
 	$(MAKE) xcheck-netlist NETLIST=$(FINAL_NET)
 	$(MAKE) scan-sim NETLIST=$(FINAL_NET)
+
+# Small pictures of the routed block and its first global route, for the
+# README and the runs record; generated here and committed
+doc-pictures: $(FINAL_DEF) $(ROUTED_DIR)/global_route.def
+	DEF_FILE=$(FINAL_DEF) IMAGE_FILE=doc/hawkmoth_ec_routed.png IMAGE_WIDTH=640 \
+	    $(VIEW_RUN) $(SCRIPTS)/picture.tcl > $(FINAL_DIR)/doc_picture.log 2>&1
+	DEF_FILE=$(ROUTED_DIR)/global_route.def ROUTE_SETTINGS=$(ROUTED_DIR)/route_settings.tcl \
+	    IMAGE_FILE=doc/hawkmoth_ec_congestion.png IMAGE_WIDTH=640 \
+	    $(VIEW_RUN) $(SCRIPTS)/congestion_picture.tcl > $(ROUTED_DIR)/doc_picture.log 2>&1
+	@test -s doc/hawkmoth_ec_routed.png
+	@test -s doc/hawkmoth_ec_congestion.png

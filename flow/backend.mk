@@ -56,7 +56,7 @@ FINAL_DB   := $(FINAL_DIR)/$(DESIGN).odb
 FINAL_DEF  := $(FINAL_DIR)/$(DESIGN).def
 FINAL_NET  := $(FINAL_DIR)/$(DESIGN).v
 FINAL_SPEF := $(FINAL_DIR)/$(DESIGN).spef
-FINAL_IN   := $(ROUTED_DB) $(SDC) $(SETTINGS) $(SCRIPTS)/finish.tcl
+FINAL_IN   := $(ROUTED_DB) $(SDC) $(SETTINGS) $(SCRIPTS)/finish.tcl $(SCRIPTS)/checks.tcl
 
 $(FINAL_DIR)/inputs.sha: $(ROUTED_DB) FORCE
 	$(call stamp,$(FINAL_IN),$(BACKEND_RUN) $(TOOL_VERSIONS))

@@ -325,6 +325,12 @@ proc pin_place {bterm} {
     return $found
 }
 
+# Pins on the notch floor stand back from it by their layers' spacing
+set notch_setback 0.0
+foreach layer $vertical_layers {
+    set notch_setback [expr {max($notch_setback, [um [[[[ord::get_db] getTech] findLayer $layer] getSpacing]])}]
+}
+
 # Edge that a pin box touches
 proc pin_edge {box} {
     lassign $box x0 y0 x1 y1
@@ -332,7 +338,7 @@ proc pin_edge {box} {
     if {abs($x0) < 0.01} { return west }
     if {abs($y0) < 0.01} { return south }
     if {abs($x1 - $::box_width) < 0.01} { return east }
-    if {abs($y1 - $::notch_y) < 0.01 && $x0 >= $::notch_x} { return notch_floor }
+    if {$y1 < $::notch_y + 0.01 && $::notch_y - $y1 < $::notch_setback + 0.01 && $x0 >= $::notch_x} { return notch_floor }
     if {abs($x1 - $::notch_x) < 0.01 && $y0 >= $::notch_y} { return notch_wall }
     return none
 }

@@ -225,3 +225,55 @@ proc check_supplies {args} {
     }
     puts "supplies: every supply pin on its net, both nets whole, every macro pin reached"
 }
+
+# ----------------------------------------------------------------------------
+# Placement guides
+# ----------------------------------------------------------------------------
+
+# Every member of a guide lies inside its region, and no two regions
+# overlap: the sign-off's placement check gives the overlap to one region
+# and faults the other's members there, which the router's legalizer allows
+proc check_regions {} {
+    set block [ord::get_db_block]
+    set faults {}
+    set boxes {}
+    foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+            lappend boxes [list [$region getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+        }
+    }
+    foreach a $boxes {
+        foreach b $boxes {
+            if {[lindex $a 0] >= [lindex $b 0]} continue
+            if {[boxes_overlap [lindex $a 1] [lindex $b 1]]} {
+                lappend faults "regions [lindex $a 0] and [lindex $b 0] overlap"
+            }
+        }
+    }
+    set members 0
+    foreach group [$block getGroups] {
+        set region [$group getRegion]
+        if {$region eq "NULL"} continue
+        foreach inst [$group getInsts] {
+            incr members
+            set cell [$inst getBBox]
+            set inside 0
+            foreach box [$region getBoundaries] {
+                if {[$cell xMin] >= [$box xMin] && [$cell yMin] >= [$box yMin] &&
+                    [$cell xMax] <= [$box xMax] && [$cell yMax] <= [$box yMax]} {
+                    set inside 1
+                }
+            }
+            if {!$inside} {
+                lappend faults "[$inst getName] lies outside region [$region getName]"
+            }
+        }
+    }
+    if {[llength $faults]} {
+        foreach fault [lrange $faults 0 40] {
+            puts "region fault: $fault"
+        }
+        stop_flow "[llength $faults] region faults"
+    }
+    puts "regions: [llength [$block getRegions]] regions apart, $members members inside them"
+}

@@ -16,8 +16,13 @@ read_def $::env(DEF_FILE)
 source $::env(ROUTE_SETTINGS)
 global_route -allow_congestion
 
+# IMAGE_WIDTH pixels across the die, 1,400 unless given
+set width 1400
+if {[info exists ::env(IMAGE_WIDTH)]} {
+    set width $::env(IMAGE_WIDTH)
+}
 set die [[ord::get_db_block] getDieArea]
-set resolution [expr {double([$die dx]) / [[ord::get_db_block] getDbUnitsPerMicron] / 1400}]
+set resolution [expr {double([$die dx]) / [[ord::get_db_block] getDbUnitsPerMicron] / $width}]
 gui::set_heatmap Routing rebuild
 save_image -resolution $resolution \
     -display_option {Layers/TopMetal1 false} \

@@ -40,6 +40,7 @@ proc stop_flow {message} {
     puts "FLOW FAIL: $message"
     exit 1
 }
+source $flow_root/flow/scripts/checks.tcl
 
 # ----------------------------------------------------------------------------
 # Fill
@@ -55,6 +56,7 @@ set fill_cells {
 filler_placement $fill_cells
 global_connect
 check_placement
+check_regions
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -132,5 +132,12 @@ foreach a $macros {
     }
 }
 
+# Wires between the area above the symbol delay line and the south leg all
+# pass its south-west corner, since the notch closes the way east of it.
+# Cells are kept off that corner, where Metal2 overflowed at global route.
+lassign [macro_box [plan_instance {*}$corner_macro]] x0 y0
+add_blockage [expr {$x0 - $macro_halo - $delay_line_corner}] [expr {$y0 - $macro_pin_halo - $macro_pin_soft}] \
+             [expr {$x0 - $macro_halo}] [expr {$y0 + $delay_line_corner}]
+
 # No rows under the macros and their halos
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo

@@ -41,9 +41,19 @@ proc place_ports {names edge edge_position from to layers} {
 # Received samples: notch floor, west of the capture column
 # ----------------------------------------------------------------------------
 
+# The router takes the notch for an obstruction and marks every pin that
+# touches it as a short, so these pins stand back from the floor by the
+# spacing of their layers (0.21 um)
+set notch_setback 0.0
+foreach layer $vertical_layers {
+    set spacing [to_um [[[[ord::get_db] getTech] findLayer $layer] getSpacing]]
+    set notch_setback [expr {max($notch_setback, $spacing)}]
+}
+
 set rx_ports [concat [ports rx_valid] [ports rx_i*] [ports rx_q*]]
 lassign $rx_span_from_notch rx_from rx_to
-place_ports $rx_ports north $notch_y [expr {$notch_x + $rx_from}] [expr {$notch_x + $rx_to}] $vertical_layers
+place_ports $rx_ports north [expr {$notch_y - $notch_setback}] \
+    [expr {$notch_x + $rx_from}] [expr {$notch_x + $rx_to}] $vertical_layers
 
 # ----------------------------------------------------------------------------
 # Transmit symbols: east edge, in the top channel of the south-east leg

@@ -19,6 +19,7 @@ set_dont_use $layout_dont_use
 # ----------------------------------------------------------------------------
 
 source $flow_root/flow/scripts/port_registers.tcl
+source $flow_root/flow/scripts/sram_registers.tcl
 global_placement -density $place_density
 
 source $flow_root/flow/scripts/scan_stitch.tcl
@@ -45,6 +46,7 @@ estimate_parasitics -placement
 
 check_macros
 check_supplies
+check_regions
 check_endpoints func
 
 report_checks -path_delay max -group_path_count 20 -format end > $build_dir/setup_end.rpt
@@ -53,6 +55,8 @@ report_checks -path_delay min -group_path_count 10 -format end > $build_dir/hold
 report_tns > $build_dir/summary.rpt
 report_wns >> $build_dir/summary.rpt
 report_design_area >> $build_dir/summary.rpt
+report_check_types -max_capacitance -max_slew -violators > $build_dir/electrical.rpt
+puts "place: [sta::max_capacitance_violation_count] capacitance and [sta::max_slew_violation_count] slew violations"
 puts "place: worst slack [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns, total [format %.3f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ns"
 
 # ----------------------------------------------------------------------------

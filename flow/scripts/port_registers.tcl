@@ -88,7 +88,9 @@ set column_top 0.0
 foreach {group bank} $east_column {
     set column_top [expr {max($column_top, [lindex [macro_box [plan_instance $group $bank]] 3])}]
 }
-guide tx_registers [list [expr {$box_width - 2 * $depth}] [expr {$column_top + $macro_pin_halo}] $box_width $notch_y] \
+# The guide starts above the band of the top capture bank's read registers
+set tx_bottom [expr {$column_top + $macro_pin_halo + $macro_pin_soft + $sram_register_depth}]
+guide tx_registers [list [expr {$box_width - 2 * $depth}] $tx_bottom $box_width $notch_y] \
     [port_flops tx_*]
 
 # Cancelled samples: in the west strip by their pins

@@ -9,7 +9,9 @@ set design_name hawkmoth_ec
 # ----------------------------------------------------------------------------
 
 # The views as sign-off reads them: the flow platform's copy of a kit file
-# where it has one (its technology LEF names the TopMetal vias differently)
+# where it has one (its technology LEF names the TopMetal vias differently).
+# SRAM Liberty always comes from the kit, since the platform's copy of the
+# tap master's gives its read data a limit of 6.4e-14 pF, which no load meets
 set kit_ref      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 proc view_file {platform_path kit_path} {
@@ -30,8 +32,7 @@ set macro_lefs {}
 set slow_macro_libs {}
 foreach master $macro_masters {
     lappend macro_lefs      [view_file $platform_dir/lef/$master.lef $kit_ref/sg13g2_sram/lef/$master.lef]
-    lappend slow_macro_libs [view_file $platform_dir/lib/${master}_slow_1p08V_125C.lib \
-                                       $kit_ref/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib]
+    lappend slow_macro_libs $kit_ref/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
 }
 
 set site_name     CoreSite
@@ -102,6 +103,9 @@ set tap_master_channel 140.0
 # Symbol delay line: east edge off the notch wall, bottom above the notch floor
 set delay_line_notch_gap 40.0
 set delay_line_rise      24.0
+# Keep-out west of its halo at the south-west corner, where the wires from
+# the area above it turn south
+set delay_line_corner    50.0
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -144,6 +148,10 @@ set place_density        0.55
 set port_register_depth  60.0
 set register_port_reach  60.0
 set register_port_depth  200.0
+# SRAM read registers: band depth in front of the pin edge, and the slice
+# of the edge whose pins feed one band
+set sram_register_depth  20.0
+set sram_register_slice  64.0
 
 # Scan flops come from the swap and clock gates from the RTL: no plain
 # flops, latches, three-state drivers or probe cells from the repairs
