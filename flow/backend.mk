@@ -9,7 +9,7 @@ BACKEND_THREADS := 4
 BACKEND_RUN      = $(PNR_TOOL) -no_init -threads $(BACKEND_THREADS) -exit
 BACKEND_FAILS   := 'FLOW FAIL|ERROR|Error'
 
-.PHONY: cts route final gds views pictures signoff timing
+.PHONY: cts route final gds views pictures signoff signoff-background timing
 
 # ----------------------------------------------------------------------------
 # Clock tree and repair
@@ -141,8 +141,14 @@ SIGNOFF_DIR := build/signoff/$(DESIGN)
 SIGNOFF_LOG := build/signoff/$(DESIGN).log
 SIGNOFF_PID := build/signoff/$(DESIGN).pid
 
-# The whole run takes long: it goes to the background, one at a time
-signoff: $(FINAL_DEF) $(FINAL_GDS)
+# The whole sign-off and the project's own checks on the routed block,
+# rebuilt from the sources as far as they changed
+signoff: $(FINAL_DEF) $(FINAL_GDS) views
+	$(SIGNOFF_TOOL) run $(SIGNOFF) --out $(SIGNOFF_DIR) -j $(BACKEND_THREADS)
+	$(MAKE) final-checks
+
+# The same run in the background while working, one at a time
+signoff-background: $(FINAL_DEF) $(FINAL_GDS)
 	@mkdir -p build/signoff
 	@if [ -s $(SIGNOFF_PID) ] && kill -0 $$(cat $(SIGNOFF_PID)) 2>/dev/null; then \
 	    echo "signoff: run $$(cat $(SIGNOFF_PID)) is still going, see $(SIGNOFF_LOG)"; exit 1; fi
