@@ -19,4 +19,5 @@ Run  Stage reached              Commit   Cells        WNS     TNS    Hold   Over
 003  Global placement           5602691  46,326       +0.599  0      -      3        -     0.94    003-select-copies
 004  Routed, whole sign-off     a5f9715  49,293       +0.942  0      +0.097 0        0     0.98    004-first-route-signoff
 005  Routed, whole sign-off     42170dc* 47,937       +0.651  0      +0.083 0        0     0.97    005-second-route-signoff
+006  Routed, partial sign-off   42170dc  47,596       +0.880  0      +0.075 0        0     0.97    006-region-fix
 ==== ========================== ======== ============ ======= ====== ====== ======== ===== ======= =====================
