@@ -152,35 +152,35 @@ of setup uncertainty, and hold with 50 ps, with derates of 5%.
 7 Hand-off views
 ================
 
-The views are to be built from the signed-off database of each outline. The
-flow now ends at placement, so only the constraints are final. The following
-table gives each view and its state.
+The views are built from the routed database of the base outline by the
+make targets in the following table. None of them comes from a signed-off
+database yet, so none is delivered.
 
-======== ============================================ ========================== ===================
-View     Content                                      Corners or modes           State
-======== ============================================ ========================== ===================
-SDC      Constraints of the block                     func, capture, shift       Exists
-Netlist  Verilog netlist, scan included               One                        Placed netlist only
-DEF      Placed block with the L outline, pins and    One                        Placed only
+======== ============================================ ========================== ==========================
+View     Content                                      Corners or modes           Built by
+======== ============================================ ========================== ==========================
+SDC      Constraints of the block                     func, capture, shift       ``make final``
+Netlist  Verilog netlist, scan included               One                        ``make final``
+DEF      Routed block with the L outline, pins and    One                        ``make final``
          supply grid
-GDS      Layout of the block, with the kit's cells    One                        Not built
+GDS      Layout of the block, with the kit's cells    One                        ``make gds``
          and SRAMs merged in
-LEF      Abstract with the outline, signal pins,      One                        Not built
-         TopMetal1 supply pins and obstructions on
-         Metal1 to TopMetal1
-Liberty  Timing model of the ports                    slow_1p08V_125C,           Not built
-                                                      typ_1p20V_25C,
+LEF      Abstract with the outline, signal pins and   One                        ``make views``
+         TopMetal1 supply pins
+Liberty  Timing model of the ports, one corner a      slow_1p08V_125C,           ``make views``
+         session                                      typ_1p20V_25C,
                                                       fast_1p32V_m40C
-SPEF     Extracted parasitics of the routed block     Slow with max RC, typical, Not built
-                                                      fast with min RC
-======== ============================================ ========================== ===================
+SPEF     Extracted parasitics of the routed block     One                        ``make final``
+======== ============================================ ========================== ==========================
 
 The constraints are ``flow/constraints/hawkmoth_ec.sdc``, which selects its
-mode from the variable ``MODE``. The placed netlist and DEF are built by
-``make place`` under ``build/`` and are not delivered. The Liberty views are
-models of the port paths. Final chip timing should read the netlist and the
-SPEF of the block flat, because the models cannot show the register crossing
-or the early SRAM clock inside the block.
+mode from the variable ``MODE``. The Liberty views are models of the port
+paths. Final chip timing should read the netlist and the SPEF of the block
+flat, because the models cannot show the register crossing or the early
+SRAM clock inside the block. The abstract's obstruction covers the whole
+bounding box, the notch included, so the chip must not place the front end
+in the notch on the strength of the LEF alone until the abstract follows
+the L.
 
 8 What the chip provides
 ========================
@@ -212,13 +212,12 @@ the edge and keep their order and layer. The second outline is not built yet.
 
 The block has the following limitations.
 
-* The block is not signed off. The flow ends at placement, with no clock
-  tree, routing or final views, and the figures in these notes come from the
-  scripts and from the first placement.
+* The block is not signed off. The last whole sign-off run (run 005 of the
+  runs record) passed 25 checks and failed placement legality, which the
+  flow now mends; the rebuilt block (run 006) passed the checks that the
+  fix touches, and a whole run on it is still to be made.
 * The block counts about 1.25 times the planned standard cells (38,637 at
   synthesis), although 10 lanes is the smallest accepted count.
-* The early SRAM clock is not built, and hold into the macros is not met with
-  ideal clocks.
 * After each tap load, 24 samples pass uncancelled, and samples also pass
   uncancelled while no tap set is loaded or while bypass is set.
 * A symbol stream that lags its paired samples by more than four symbols
@@ -228,4 +227,5 @@ The block has the following limitations.
 * The SRAMs have no BIST and are not covered by scan.
 * The kit characterizes the SRAM fast Liberty at -55 C and the cells at
   -40 C, and the fast corner times the macros with that view as it is.
-* Only static drop is to be checked, and it is not measured yet.
+* Only static drop is checked (0.046% in run 005, fed at the TopMetal1
+  pins). Current density is not judged.
