@@ -78,11 +78,11 @@ R8   The notch corner did not fit (a 648 um stack minor    Floorplan rebuilt wit
      faced another macro across 40 um with no              10.3).
      rows.
 
-R9   SRAM input hold is 0.92 to 1.0 ns at slow at minor    Early macro clock of about 1 ns sized  Not covered yet. The
-     real slews (1.07 to 1.13 ns on the tap                from the tap master and built after    flow has no clock tree,
-     master), not 0.85 ns. An early clock sized            the tree, with 0.1 ns of margin (Plan  and hold into the
-     from 0.85 ns leaves the tap master 0.26 ns            12.2).                                 macros is -0.50 ns at
-     short.                                                                                       ideal clocks (run 002)
+R9   SRAM input hold is 0.92 to 1.0 ns at slow at minor    Early macro clock of about 1 ns sized  Sign-off slack at slow
+     real slews (1.07 to 1.13 ns on the tap                from the tap master and built after    and fast, and the SRAM
+     master), not 0.85 ns. An early clock sized            the tree, with 0.1 ns of margin (Plan  hold table of the final
+     from 0.85 ns leaves the tap master 0.26 ns            12.2).                                 stage (runs 004, 005:
+     short.                                                                                       0.197 ns at worst)
 
 R10  In the second outline the tap master sat 20  minor    Tap master under the north row, output check-floorplan keeps
      um from the new west edge, across the output          pins at mid-height of the west edge    macros and north pins
@@ -175,17 +175,13 @@ bench run. The bench and the test names are those of the top-level
 testbench, and run 002 records the floorplan check, the trial route, the
 equivalence proof and the early sign-off on the placed netlist.
 
-The following are not covered yet.
+The routed block of runs 004 and 005 closed the earlier gaps: the
+sign-off grid, macro and crossing checks passed (R7, R17), the per-macro
+hold table of the final stage and sign-off timing at both corners cover
+R9, run 003 placed the RTL with the per-lane select (R20), and the
+estimator's cycle count is recorded in ``runs/signoff.csv`` (R13).
 
-* R9. The per-macro hold report needs the early macro clock, which comes
-  with the clock tree, and the flow stops at placement.
+One case is not covered yet.
 
 * R10. The second outline is not built, so its floorplan check does not
   exist. The base floorplan check covers only the strip.
-
-* R7 and R17. The sign-off grid, macro and crossing checks need a routed
-  layout. The early sign-off of run 002 passed its lock, sdc, constrained
-  and exceptions checks only.
-
-* R13 and R20. The estimator's cycle count is printed by the workload run but
-  not yet recorded, and the RTL with the per-lane select has not been placed.
