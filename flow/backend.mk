@@ -17,7 +17,7 @@ BACKEND_FAILS   := 'FLOW FAIL|ERROR|Error'
 
 CTS_DIR    := $(BUILD)/cts
 CTS_DB     := $(CTS_DIR)/$(DESIGN).odb
-CTS_IN     := $(PLACE_DB) $(SDC) $(SETTINGS) $(SCRIPTS)/cts.tcl
+CTS_IN     := $(PLACE_DB) $(SDC) $(SETTINGS) $(SCRIPTS)/corners.tcl $(SCRIPTS)/cts.tcl
 
 $(CTS_DIR)/inputs.sha: $(PLACE_DB) FORCE
 	$(call stamp,$(CTS_IN),$(BACKEND_RUN) $(TOOL_VERSIONS))
@@ -35,7 +35,7 @@ cts: $(CTS_DB)
 
 ROUTED_DIR := $(BUILD)/route
 ROUTED_DB  := $(ROUTED_DIR)/$(DESIGN).odb
-ROUTED_IN  := $(CTS_DB) $(SDC) $(SETTINGS) $(SCRIPTS)/route.tcl
+ROUTED_IN  := $(CTS_DB) $(SDC) $(SETTINGS) $(SCRIPTS)/corners.tcl $(SCRIPTS)/route.tcl
 
 $(ROUTED_DIR)/inputs.sha: $(CTS_DB) FORCE
 	$(call stamp,$(ROUTED_IN),$(BACKEND_RUN) $(TOOL_VERSIONS))
@@ -56,7 +56,7 @@ FINAL_DB   := $(FINAL_DIR)/$(DESIGN).odb
 FINAL_DEF  := $(FINAL_DIR)/$(DESIGN).def
 FINAL_NET  := $(FINAL_DIR)/$(DESIGN).v
 FINAL_SPEF := $(FINAL_DIR)/$(DESIGN).spef
-FINAL_IN   := $(ROUTED_DB) $(SDC) $(SETTINGS) $(SCRIPTS)/finish.tcl $(SCRIPTS)/checks.tcl
+FINAL_IN   := $(ROUTED_DB) $(SDC) $(SETTINGS) $(SCRIPTS)/corners.tcl $(SCRIPTS)/finish.tcl $(SCRIPTS)/checks.tcl
 
 $(FINAL_DIR)/inputs.sha: $(ROUTED_DB) FORCE
 	$(call stamp,$(FINAL_IN),$(BACKEND_RUN) $(TOOL_VERSIONS))
