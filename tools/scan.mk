@@ -16,7 +16,7 @@ SRAM_MODELS    := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_b
                   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
                   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v
 
-SCAN_ROOT      := build/scan_sim
+SCAN_ROOT      := $(BUILD)/scan_sim
 SCAN_TB        := tests/scan/scan_tb.sv
 GATE_MODEL     := tests/scan/cells/sg13g2_slgcp_1.v
 CUT_SCRIPT     := tests/cases/scan_cut_chain.py

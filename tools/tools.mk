@@ -17,6 +17,8 @@ PNR_THREADS   := 8
 
 SYNTH_SCRIPT  := tools/synth.tcl
 SYNTH_RUN      = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
+# The summary line of a synthesis log: cells, registers, area and the clock
+SYNTH_SUMMARY  = grep -E 'FLOW-040'
 
 # ----------------------------------------------------------------------------
 # Layout

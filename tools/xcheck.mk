@@ -15,7 +15,7 @@ SRAM_MODELS    := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_b
 
 RTL_FILES      ?= $(wildcard rtl/*.sv)
 XCHECK_TB      := tests/xcheck/xcheck_tb.sv
-XCHECK_DIR     := build/xcheck
+XCHECK_DIR     := $(BUILD)/xcheck
 XCHECK_SEED    ?= 1
 XCHECK_ARGS    ?=
 XCHECK_PATCH   := tests/cases/xcheck_reg_ack_reset.patch
