@@ -4,14 +4,20 @@
 
 include tools/tools.mk
 
+# Two outlines of one netlist: the base L, and the narrow L that reads the
+# base's scan netlist. LEVEL picks one; without it, sign-off takes both.
 DESIGN    := hawkmoth_ec
-BUILD     := build/$(DESIGN)
+BASE      := hawkmoth_ec
+NARROW    := hawkmoth_ec_narrow
+LEVELS    := $(BASE) $(NARROW)
+LEVEL     ?= $(BASE)
+BUILD     := build/$(LEVEL)
 ifndef RTL
 RTL       := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 endif
 SDC       := flow/constraints/$(DESIGN).sdc
-SETTINGS  := flow/settings/$(DESIGN).tcl
-SIGNOFF   := signoff/$(DESIGN).toml
+SETTINGS  := flow/settings/$(LEVEL).tcl
+SIGNOFF   := signoff/$(LEVEL).toml
 SCRIPTS   := flow/scripts
 
 # Kit views as sign-off reads them: the flow platform's copy where it has one
@@ -31,9 +37,11 @@ export SDC_FILE       := $(SDC)
 export SLOW_CELL_LIB  := $(CELL_LIB)
 export SLOW_MACRO_LIBS := $(MACRO_LIBS)
 export TECH_LEF CELL_LEF MACRO_LEFS SYNTH_THREADS
+export LAYOUT_SETTINGS := $(SETTINGS)
 
 .PHONY: all synth counts floorplan place early equiv check-floorplan congestion picture doc-picture-placed \
-        bench function ci ci-flow test-checks test-flow-checks check-floorplan-bad clean FORCE
+        bench function ci ci-flow test-checks test-flow-checks check-floorplan-bad clean FORCE \
+        compare-pins compare-pins-bad
 .DELETE_ON_ERROR:
 
 all: place
@@ -44,11 +52,12 @@ all: place
 
 # A stage's stamp holds the hashes of its inputs and the commands that run it.
 # It is rewritten only when that content changes, so a stage reruns on new
-# content and never on a new date alone.
+# content and never on a new date alone. Each make writes its own scratch
+# copy, since two outlines' runs can check the base's stamps at once.
 define stamp
 	@mkdir -p $(@D)
-	@{ printf '%s\n' '$(strip $(2))'; sha256sum $(1); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+	@new=$@.$$$$.new; { printf '%s\n' '$(strip $(2))'; sha256sum $(1); } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "stamp: $@ changed"; fi
 endef
 
 FORCE:
@@ -57,7 +66,7 @@ FORCE:
 # Synthesis
 # ----------------------------------------------------------------------------
 
-SYNTH_DIR  := $(BUILD)/synth
+SYNTH_DIR  := build/$(BASE)/synth
 SYNTH_NET  := $(SYNTH_DIR)/$(DESIGN).v
 SYNTH_IN   := design.json $(RTL) $(SDC) $(SYNTH_SCRIPT) tools/tools.mk
 
@@ -68,12 +77,12 @@ $(SYNTH_NET): $(SYNTH_DIR)/inputs.sha
 	@rm -rf $(SYNTH_DIR)/stages
 	SYNTH_DIR=$(SYNTH_DIR) RTL_FILES="$(RTL)" $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
-	@grep -E 'FLOW-040' $(SYNTH_DIR)/synth.log
+	@$(SYNTH_SUMMARY) $(SYNTH_DIR)/synth.log
 
 synth: $(SYNTH_NET)
 
 # Cells by unit of the plan, from a run that keeps the module borders
-COUNT_DIR := $(BUILD)/counts
+COUNT_DIR := build/$(BASE)/counts
 
 $(COUNT_DIR)/inputs.sha: FORCE
 	$(call stamp,$(SYNTH_IN) tools/unit_counts.tcl $(SCRIPTS)/unit_counts.py,$(TOOL_VERSIONS))
@@ -89,17 +98,29 @@ counts: $(COUNT_DIR)/unit_counts.rst
 # Floorplan: outline, macros, pins, scan flops, power grid
 # ----------------------------------------------------------------------------
 
+# The base starts from synthesis; the narrow outline from the base's netlist
+# as its chains were stitched, which the base's placement writes
+BASE_SCAN_NET := build/$(BASE)/place/$(DESIGN)_scan.v
+ifeq ($(LEVEL),$(BASE))
+FLOOR_NET  := $(SYNTH_NET)
+else
+FLOOR_NET  := $(BASE_SCAN_NET)
+
+$(BASE_SCAN_NET): FORCE
+	$(MAKE) --no-print-directory LEVEL=$(BASE) place
+endif
+
 FLOOR_DIR  := $(BUILD)/floorplan
 FLOOR_DB   := $(FLOOR_DIR)/$(DESIGN).odb
-LAYOUT_IN  := $(SDC) $(SETTINGS) $(SCRIPTS)/setup.tcl $(SCRIPTS)/checks.tcl
-FLOOR_IN   := $(SYNTH_NET) $(LAYOUT_IN) $(SCRIPTS)/floorplan.tcl $(SCRIPTS)/macros.tcl \
+LAYOUT_IN  := $(SDC) $(sort flow/settings/$(BASE).tcl $(SETTINGS)) $(SCRIPTS)/setup.tcl $(SCRIPTS)/checks.tcl
+FLOOR_IN   := $(FLOOR_NET) $(LAYOUT_IN) $(SCRIPTS)/floorplan.tcl $(SCRIPTS)/macros.tcl \
               $(SCRIPTS)/pins.tcl $(SCRIPTS)/scan_swap.tcl $(SCRIPTS)/power_grid.tcl
 
-$(FLOOR_DIR)/inputs.sha: $(SYNTH_NET) FORCE
+$(FLOOR_DIR)/inputs.sha: $(FLOOR_NET) FORCE
 	$(call stamp,$(FLOOR_IN),$(PNR_RUN) $(TOOL_VERSIONS))
 
 $(FLOOR_DB): $(FLOOR_DIR)/inputs.sha
-	BUILD_DIR=$(FLOOR_DIR) NETLIST=$(SYNTH_NET) $(PNR_RUN) $(SCRIPTS)/floorplan.tcl > $(FLOOR_DIR)/floorplan.log 2>&1 \
+	BUILD_DIR=$(FLOOR_DIR) NETLIST=$(FLOOR_NET) $(PNR_RUN) $(SCRIPTS)/floorplan.tcl > $(FLOOR_DIR)/floorplan.log 2>&1 \
 	    || { grep -E 'FLOW FAIL|fault:|ERROR|Error' $(FLOOR_DIR)/floorplan.log | head -40; exit 1; }
 	@grep -E '^(constraints|macros|pins|scan|supplies):' $(FLOOR_DIR)/floorplan.log
 
@@ -119,7 +140,9 @@ PLACE_IN   := $(FLOOR_DB) $(LAYOUT_IN) $(SCRIPTS)/place.tcl $(SCRIPTS)/port_regi
 $(PLACE_DIR)/inputs.sha: $(FLOOR_DB) FORCE
 	$(call stamp,$(PLACE_IN),$(PNR_RUN) $(TOOL_VERSIONS))
 
-$(PLACE_DB) $(PLACE_DEF) $(PLACE_NET) &: $(PLACE_DIR)/inputs.sha
+PLACE_OUT  := $(PLACE_DB) $(PLACE_DEF) $(PLACE_NET) $(if $(filter $(BASE),$(LEVEL)),$(PLACE_DIR)/$(DESIGN)_scan.v)
+
+$(PLACE_OUT) &: $(PLACE_DIR)/inputs.sha
 	BUILD_DIR=$(PLACE_DIR) FLOORPLAN_DB=$(FLOOR_DB) $(PNR_RUN) $(SCRIPTS)/place.tcl > $(PLACE_DIR)/place.log 2>&1 \
 	    || { grep -E 'FLOW FAIL|fault:|ERROR|Error|^  ' $(PLACE_DIR)/place.log | head -40; exit 1; }
 	@for mode in capture shift; do \
@@ -181,9 +204,10 @@ picture: $(PICTURE)
 
 # Small picture for the README, generated here and committed
 doc-picture-placed: $(PLACE_DEF) $(SCRIPTS)/picture.tcl
-	DEF_FILE=$(PLACE_DEF) IMAGE_FILE=doc/hawkmoth_ec_placed.png IMAGE_WIDTH=640 \
+	@mkdir -p $(BUILD)/picture
+	DEF_FILE=$(PLACE_DEF) IMAGE_FILE=doc/$(LEVEL)_placed.png IMAGE_WIDTH=640 \
 	    $(VIEW_RUN) $(SCRIPTS)/picture.tcl > $(BUILD)/picture/doc_picture.log 2>&1
-	@test -s doc/hawkmoth_ec_placed.png
+	@test -s doc/$(LEVEL)_placed.png
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -198,7 +222,11 @@ FUNCTION_JOBS := 12
 function:
 	$(SIGNOFF_TOOL) run $(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(FUNCTION_JOBS) --out build/signoff/function
 
+# The narrow outline is placed and checked beside the base, and their pins
+# compared, on every change
 ci-flow: place equiv early check-floorplan
+	$(MAKE) --no-print-directory LEVEL=$(NARROW) place early check-floorplan
+	$(MAKE) --no-print-directory compare-pins compare-pins-bad
 
 ci: function ci-flow
 
@@ -233,12 +261,23 @@ test-flow-checks: $(SYNTH_NET)
 	$(call expect_failure,grid_unreached,$(call FLOOR_CASE,grid_unreached,DAMAGE=tests/cases/grid_unreached.tcl),\
 	    tap_master.u_sram.u_macro/VDDARRAY! is not reached by the grid|supply faults)
 
+# Pins of the two outlines at one stage: chip positions and west order
+PINS_STAGE ?= place
+PINS_DEFS  := --base build/$(BASE)/$(PINS_STAGE)/$(DESIGN).def --narrow build/$(NARROW)/$(PINS_STAGE)/$(DESIGN).def
+
+compare-pins:
+	python3 scripts/compare_pins.py $(PINS_DEFS)
+
+compare-pins-bad:
+	$(call expect_failure,pins_moved,python3 scripts/compare_pins.py $(PINS_DEFS) --damage tests/cases/pins_moved.json,\
+	    stands at chip|changed their order|PIN COMPARE FAIL)
+
 check-floorplan-bad: $(PLACE_DEF)
 	$(call expect_failure,floorplan_damage,\
 	    DEF_FILE=$(PLACE_DEF) DAMAGE=tests/cases/floorplan_damage.tcl $(VIEW_RUN) scripts/check_floorplan.tcl,\
 	    tap_master.u_sram.u_macro is R90|port clk lies in the west strip|VDDARRAY! is not reached by a Metal5 strap|chain 3 forks or breaks|FLOORPLAN CHECK FAIL)
 
-test-checks: test-flow-checks check-floorplan-bad
+test-checks: test-flow-checks check-floorplan-bad compare-pins-bad abstract-bad
 
 clean:
 	rm -rf $(BUILD)
@@ -248,18 +287,19 @@ include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
 include flow/backend.mk
 
 # The project's own checks on the routed block
-final-checks: $(FINAL_DEF) $(FINAL_NET)
+final-checks: $(FINAL_DEF) $(FINAL_NET) $(VIEWS_DIR)/$(DESIGN).lef
 	CHECK_STAGE=routed DEF_FILE=$(FINAL_DEF) $(VIEW_RUN) scripts/check_floorplan.tcl
+	python3 scripts/check_abstract.py --lef $(VIEWS_DIR)/$(DESIGN).lef --def $(FINAL_DEF)
 	$(MAKE) xcheck-netlist NETLIST=$(FINAL_NET)
 	$(MAKE) scan-sim NETLIST=$(FINAL_NET)
 
 # Small pictures of the routed block and its first global route, for the
 # README and the runs record; generated here and committed
 doc-pictures: $(FINAL_DEF) $(ROUTED_DIR)/global_route.def
-	DEF_FILE=$(FINAL_DEF) IMAGE_FILE=doc/hawkmoth_ec_routed.png IMAGE_WIDTH=640 \
+	DEF_FILE=$(FINAL_DEF) IMAGE_FILE=doc/$(LEVEL)_routed.png IMAGE_WIDTH=640 \
 	    $(VIEW_RUN) $(SCRIPTS)/picture.tcl > $(FINAL_DIR)/doc_picture.log 2>&1
 	DEF_FILE=$(ROUTED_DIR)/global_route.def ROUTE_SETTINGS=$(ROUTED_DIR)/route_settings.tcl \
-	    IMAGE_FILE=doc/hawkmoth_ec_congestion.png IMAGE_WIDTH=640 \
+	    IMAGE_FILE=doc/$(LEVEL)_congestion.png IMAGE_WIDTH=640 \
 	    $(VIEW_RUN) $(SCRIPTS)/congestion_picture.tcl > $(ROUTED_DIR)/doc_picture.log 2>&1
-	@test -s doc/hawkmoth_ec_routed.png
-	@test -s doc/hawkmoth_ec_congestion.png
+	@test -s doc/$(LEVEL)_routed.png
+	@test -s doc/$(LEVEL)_congestion.png

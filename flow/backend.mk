@@ -9,7 +9,7 @@ BACKEND_THREADS := 4
 BACKEND_RUN      = $(PNR_TOOL) -no_init -threads $(BACKEND_THREADS) -exit
 BACKEND_FAILS   := 'FLOW FAIL|ERROR|Error'
 
-.PHONY: cts route final gds views pictures signoff signoff-background timing
+.PHONY: cts route final gds views abstract-bad pictures signoff signoff-level signoff-background timing $(addprefix signoff-,$(LEVELS))
 
 # ----------------------------------------------------------------------------
 # Clock tree and repair
@@ -93,27 +93,64 @@ $(FINAL_GDS): $(GDS_DIR)/inputs.sha
 gds: $(FINAL_GDS)
 
 # ----------------------------------------------------------------------------
-# Views: abstract LEF and one Liberty file a corner
+# Views: the hand-off set of one outline
 # ----------------------------------------------------------------------------
 
-VIEWS_DIR  := $(BUILD)/views
+VIEWS_DIR    := $(BUILD)/views
 VIEW_CORNERS := slow typ fast
-VIEW_LIBS  := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
+VIEW_MODES   := func capture shift
+VIEW_LIBS    := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
+VIEW_SPEFS   := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef)
+VIEW_SDCS    := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc)
+VIEW_FILES   := $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).lef \
+                $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_SDCS)
 
 $(VIEWS_DIR)/inputs.sha: $(FINAL_DB) FORCE
-	$(call stamp,$(FINAL_DB) $(FINAL_SPEF) $(SDC) $(SCRIPTS)/views.tcl,$(BACKEND_RUN) $(TOOL_VERSIONS) $(VIEW_CORNERS))
+	$(call stamp,$(FINAL_DB) $(FINAL_SPEF) $(SDC) $(SCRIPTS)/views.tcl $(SCRIPTS)/view_sdc.tcl,$(BACKEND_RUN) $(TOOL_VERSIONS) $(VIEW_CORNERS))
 
-# Each corner in a session of its own
-$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/inputs.sha
-	BUILD_DIR=$(VIEWS_DIR) VIEW_CORNER=$* FINAL_DB=$(FINAL_DB) SPEF_FILE=$(FINAL_SPEF) \
+$(VIEWS_DIR)/$(DESIGN).gds: $(FINAL_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(DESIGN).v: $(FINAL_NET)
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Wire capacitance as the sign-off extraction scales it for its maximum and
+# minimum RC corners; resistance stays as extracted
+SPEF_SCALE_slow := 1.12
+SPEF_SCALE_typ  := 1.00
+SPEF_SCALE_fast := 0.88
+
+$(VIEWS_DIR)/$(DESIGN)_%.spef: $(FINAL_SPEF)
+	@mkdir -p $(@D)
+	sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $(SPEF_SCALE_$*) PF/' $< > $@
+	@grep -q '^\*C_UNIT $(SPEF_SCALE_$*) PF$$' $@ || { echo "views: no C_UNIT line scaled in $@"; rm -f $@; exit 1; }
+
+# Each corner's timing model in a session of its own, from its own SPEF
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/inputs.sha $(VIEWS_DIR)/$(DESIGN)_%.spef
+	BUILD_DIR=$(VIEWS_DIR) VIEW_CORNER=$* FINAL_DB=$(FINAL_DB) SPEF_FILE=$(VIEWS_DIR)/$(DESIGN)_$*.spef \
 	    $(BACKEND_RUN) $(SCRIPTS)/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 \
 	    || { grep -E $(BACKEND_FAILS) $(VIEWS_DIR)/views_$*.log | head -40; exit 1; }
 
-# The slow corner's session writes the abstract too
-$(VIEWS_DIR)/$(DESIGN).lef: $(VIEWS_DIR)/$(DESIGN)_slow.lib
-	@test -s $@
+# The constraints of each mode, as read, in one file a mode
+$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(VIEWS_DIR)/inputs.sha
+	BUILD_DIR=$(VIEWS_DIR) VIEW_MODE=$* FINAL_DB=$(FINAL_DB) \
+	    $(BACKEND_RUN) $(SCRIPTS)/view_sdc.tcl > $(VIEWS_DIR)/sdc_$*.log 2>&1 \
+	    || { grep -E $(BACKEND_FAILS) $(VIEWS_DIR)/sdc_$*.log | head -40; exit 1; }
 
-views: $(VIEW_LIBS) $(VIEWS_DIR)/$(DESIGN).lef
+# The slow corner's session writes the router's abstract, whose obstructions
+# fill the whole box; the hand-off copy follows the L and leaves TopMetal2 free
+$(VIEWS_DIR)/$(DESIGN).lef: $(VIEWS_DIR)/$(DESIGN)_slow.lib $(FINAL_DEF) scripts/abstract_lef.py scripts/check_abstract.py
+	python3 scripts/abstract_lef.py --lef $(VIEWS_DIR)/$(DESIGN)_box.lef --def $(FINAL_DEF) --out $@
+	python3 scripts/check_abstract.py --lef $@ --def $(FINAL_DEF) || { rm -f $@; exit 1; }
+
+views: $(VIEW_FILES)
+
+# The abstract check, seen to fail on obstructions over the whole box
+abstract-bad: $(VIEWS_DIR)/$(DESIGN).lef
+	$(call expect_failure,abstract_box,python3 scripts/check_abstract.py --lef $< --def $(FINAL_DEF) --damage box,\
+	    covers the notch|ABSTRACT CHECK FAIL)
 
 # ----------------------------------------------------------------------------
 # Pictures
@@ -137,15 +174,32 @@ pictures: $(CONGESTION_PICTURE) $(LAYOUT_PICTURE)
 # Sign-off
 # ----------------------------------------------------------------------------
 
-SIGNOFF_DIR := build/signoff/$(DESIGN)
-SIGNOFF_LOG := build/signoff/$(DESIGN).log
-SIGNOFF_PID := build/signoff/$(DESIGN).pid
+SIGNOFF_DIR := build/signoff/$(LEVEL)
+SIGNOFF_LOG := build/signoff/$(LEVEL).log
+SIGNOFF_PID := build/signoff/$(LEVEL).pid
 
-# The whole sign-off and the project's own checks on the routed block,
+# The whole sign-off and the project's own checks on one routed outline,
 # rebuilt from the sources as far as they changed
-signoff: $(FINAL_DEF) $(FINAL_GDS) views
+signoff-level: $(FINAL_DEF) $(FINAL_GDS) views
 	$(SIGNOFF_TOOL) run $(SIGNOFF) --out $(SIGNOFF_DIR) -j $(BACKEND_THREADS)
 	$(MAKE) final-checks
+
+# Both outlines side by side once the base is placed, since the narrow one
+# starts from the base's scan netlist; LEVEL on the command line picks one
+ifeq ($(origin LEVEL),command line)
+signoff: signoff-level
+else
+signoff:
+	$(MAKE) --no-print-directory LEVEL=$(BASE) place
+	$(MAKE) --no-print-directory -j 2 $(addprefix signoff-,$(LEVELS))
+	$(MAKE) --no-print-directory compare-pins PINS_STAGE=final
+endif
+
+$(addprefix signoff-,$(LEVELS)): signoff-%:
+	@mkdir -p build/signoff
+	$(MAKE) --no-print-directory LEVEL=$* signoff-level > build/signoff/$*.make.log 2>&1 \
+	    || { tail -30 build/signoff/$*.make.log; exit 1; }
+	@tail -5 build/signoff/$*.make.log
 
 # The same run in the background while working, one at a time
 signoff-background: $(FINAL_DEF) $(FINAL_GDS)

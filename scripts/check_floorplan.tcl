@@ -3,7 +3,7 @@
 # ============================================================================
 
 set root [file normalize [file join [file dirname [info script]] ..]]
-source $root/flow/settings/hawkmoth_ec.tcl
+source $::env(LAYOUT_SETTINGS)
 
 # ----------------------------------------------------------------------------
 # Targets of the specification
@@ -11,7 +11,7 @@ source $root/flow/settings/hawkmoth_ec.tcl
 
 set target_aspect        1.6
 set target_notch         {0.30 0.40}
-set target_utilization   51.0
+set target_utilization   [dict get {hawkmoth_ec 51.0 hawkmoth_ec_narrow 55.5} $design_level]
 set target_west_strip    0.114
 set target_chains        8
 set target_core_chains   7
@@ -49,6 +49,9 @@ proc um {value} { expr {double($value) / $::unit} }
 # ----------------------------------------------------------------------------
 # Settings against the targets
 # ----------------------------------------------------------------------------
+
+# The second outline has given its west strip up, so nothing is kept out of it
+set strip_width [expr {$west_cut > 0 ? 0.0 : $west_strip_width}]
 
 if {abs($box_aspect - $target_aspect) > 1e-6} { fault "box aspect $box_aspect, not $target_aspect" }
 if {[list $notch_width_share $notch_height_share] != $target_notch} {
@@ -126,20 +129,25 @@ foreach inst [$block getInsts] {
     }
 }
 # A routed block has all its cells, so nothing is added to it
+set window $utilization_window_placed
 if {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "routed"} {
     set growth_after_place 0.0
+    set window $utilization_window
 }
 set placed_pct    [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set projected_pct [expr {100.0 * ($cell_area * (1 + $growth_after_place) + $macro_area) / $core_area}]
-set narrow_area   [expr {$core_area - $west_strip_width * $core_height}]
+set narrow_area   [expr {$core_area - $strip_width * $core_height}]
 set narrow_pct    [expr {100.0 * ($cell_area * (1 + $growth_after_place) + $macro_area) / $narrow_area}]
 # Box width that brings the projection to the target, at the same shape
 set fitted_width  [expr {$box_width * sqrt($projected_pct / $target_utilization)}]
 puts [format "check: cells %.0f um2, macros %.0f um2, L core %.0f um2" $cell_area $macro_area $core_area]
-puts [format "check: utilization %.1f%% placed, %.1f%% after %.0f%% growth (second outline %.1f%%); %.0f um wide fits %.0f%%" \
-    $placed_pct $projected_pct [expr {100 * $growth_after_place}] $narrow_pct $fitted_width $target_utilization]
-if {abs($projected_pct - $target_utilization) > $utilization_window} {
-    fault [format "utilization after growth %.1f%% lies outside %.0f%% +- %.0f" $projected_pct $target_utilization $utilization_window]
+puts [format "check: utilization %.2f%% placed, %.2f%% after %.0f%% growth, against %.1f%% +- %.1f" \
+    $placed_pct $projected_pct [expr {100 * $growth_after_place}] $target_utilization $window]
+if {$strip_width > 0} {
+    puts [format "check: second outline %.2f%%; %.0f um wide fits %.1f%%" $narrow_pct $fitted_width $target_utilization]
+}
+if {abs($projected_pct - $target_utilization) > $window} {
+    fault [format "utilization after growth %.1f%% lies outside %.1f%% +- %.1f" $projected_pct $target_utilization $window]
 }
 
 # ----------------------------------------------------------------------------
@@ -176,7 +184,7 @@ foreach inst $macros {
         continue
     }
     if {![inside_l $box]} { fault "$name lies outside the L" }
-    if {$x0 < $west_strip_width} { fault [format "%s enters the west strip (%.1f < %.1f um)" $name $x0 $west_strip_width] }
+    if {$x0 < $strip_width} { fault [format "%s enters the west strip (%.1f < %.1f um)" $name $x0 $strip_width] }
     if {$orient eq "MX"} {
         set channel [list $x0 $y1 $x1 [expr {$y1 + $least_pin_channel}]]
         set halo [list [expr {$x0 - $macro_halo}] [expr {$y0 - $macro_halo}] [expr {$x1 + $macro_halo}] [expr {$y1 + $macro_pin_halo}]]
@@ -389,7 +397,7 @@ foreach bterm [$block getBTerms] {
         }
         default {
             if {$edge ne "north"} { fault "port $name is not on the north edge" }
-            if {$x0 < $west_strip_width} { fault "port $name lies in the west strip" }
+            if {$x0 < $strip_width} { fault "port $name lies in the west strip" }
             foreach span $north_macros {
                 if {$x1 > [lindex $span 0] && $x0 < [lindex $span 1]} { fault "port $name lies over a north macro" }
             }

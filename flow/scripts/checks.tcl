@@ -118,7 +118,8 @@ proc check_macros {} {
         if {![inside_outline $box]} {
             lappend faults "$name lies outside the L outline"
         }
-        if {$x0 < $::west_strip_width} {
+        # The narrow outline has given the strip up
+        if {$::west_cut == 0.0 && $x0 < $::west_strip_width} {
             lappend faults [format "%s enters the west strip (x %.1f < %.1f)" $name $x0 $::west_strip_width]
         }
         set location [$inst getLocation]

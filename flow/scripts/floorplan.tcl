@@ -46,8 +46,9 @@ initialize_floorplan -die_area $die_points -core_area $core_points -site $site_n
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
 }
-make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
-make_tracks TopMetal2 -x_offset 2.00 -x_pitch 4.00 -y_offset 2.00 -y_pitch 4.00
+foreach {layer x_offset y_offset pitch} $top_tracks {
+    make_tracks $layer -x_offset $x_offset -x_pitch $pitch -y_offset $y_offset -y_pitch $pitch
+}
 
 # ----------------------------------------------------------------------------
 # Macros, pins, scan flops and grid
@@ -57,7 +58,11 @@ source $flow_root/flow/scripts/macros.tcl
 source $flow_root/flow/scripts/pins.tcl
 
 # Scan flops go in before the grid is built
-source $flow_root/flow/scripts/scan_swap.tcl
+if {$netlist_has_chains} {
+    puts "scan: the netlist holds its scan flops and chains"
+} else {
+    source $flow_root/flow/scripts/scan_swap.tcl
+}
 source $flow_root/flow/scripts/power_grid.tcl
 
 # A bad input from tests/cases, to see the checks below fail

@@ -139,5 +139,11 @@ lassign [macro_box [plan_instance {*}$corner_macro]] x0 y0
 add_blockage [expr {$x0 - $macro_halo - $delay_line_corner}] [expr {$y0 - $macro_pin_halo - $macro_pin_soft}] \
              [expr {$x0 - $macro_halo}] [expr {$y0 + $delay_line_corner}]
 
+# The channel from the symbol delay line to the notch wall carries the wires
+# between the west leg's north part and the south leg past the macro's east
+# side, so no cells stand in it
+lassign [macro_box [plan_instance {*}$corner_macro]] x0 y0 x1 y1
+add_blockage $x1 [expr {$y0 - $macro_pin_halo}] $notch_x [expr {$y1 + $macro_halo}]
+
 # No rows under the macros and their halos
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo

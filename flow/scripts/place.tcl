@@ -22,7 +22,14 @@ source $flow_root/flow/scripts/port_registers.tcl
 source $flow_root/flow/scripts/sram_registers.tcl
 global_placement -density $place_density
 
-source $flow_root/flow/scripts/scan_stitch.tcl
+# The stitched netlist is also the start of the second outline, which
+# keeps these chains
+if {$netlist_has_chains} {
+    puts "scan: chains kept as read"
+} else {
+    source $flow_root/flow/scripts/scan_stitch.tcl
+    write_verilog $build_dir/${design_name}_scan.v
+}
 
 # Port buffers after the chains, which take over the scan outputs
 buffer_ports

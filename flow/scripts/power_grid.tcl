@@ -93,4 +93,20 @@ foreach inst [placed_macros] {
     add_pdn_connect -grid $grid -layers [list Metal5 $top_supply_layer]
 }
 
+# The notch is the chip's, so TopMetal1 keeps its spacing from the notch's
+# floor and wall: straps that the grid builder ran up to the floor left 1.3 um
+# where the layer needs 1.64. Guards there are taken out once the grid stands.
+set top_layer [[ord::get_db_tech] findLayer $top_supply_layer]
+set guard [to_um [$top_layer getSpacing]]
+set notch_guards [list \
+    [odb::dbObstruction_create [ord::get_db_block] $top_layer \
+        [um $notch_x] [um [expr {$notch_y - $guard}]] [um $box_width] [um $notch_y]] \
+    [odb::dbObstruction_create [ord::get_db_block] $top_layer \
+        [um [expr {$notch_x - $guard}]] [um $notch_y] [um $notch_x] [um $box_height]]]
+
 pdngen
+
+foreach notch_guard $notch_guards {
+    odb::dbObstruction_destroy $notch_guard
+}
+

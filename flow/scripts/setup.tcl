@@ -3,7 +3,7 @@
 # ============================================================================
 
 set flow_root [file normalize [file join [file dirname [info script]] .. ..]]
-source $flow_root/flow/settings/hawkmoth_ec.tcl
+source $::env(LAYOUT_SETTINGS)
 
 set build_dir $::env(BUILD_DIR)
 file mkdir $build_dir

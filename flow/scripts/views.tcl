@@ -3,7 +3,7 @@
 # ============================================================================
 
 set flow_root [file normalize [file join [file dirname [info script]] .. ..]]
-source $flow_root/flow/settings/hawkmoth_ec.tcl
+source $::env(LAYOUT_SETTINGS)
 
 set build_dir $::env(BUILD_DIR)
 file mkdir $build_dir
@@ -64,6 +64,7 @@ read_spef $::env(SPEF_FILE)
 
 write_timing_model -library_name ${design_name}_$corner $build_dir/${design_name}_$corner.lib
 
+# The router's abstract obstructs the whole box; make shapes it to the L
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $build_dir/$design_name.lef
+    write_abstract_lef -bloat_occupied_layers $build_dir/${design_name}_box.lef
 }

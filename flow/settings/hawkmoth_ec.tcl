@@ -2,7 +2,8 @@
 # hawkmoth_ec.tcl : layout settings by stage of the flow
 # ============================================================================
 
-set design_name hawkmoth_ec
+set design_name  hawkmoth_ec
+set design_level hawkmoth_ec
 
 # ----------------------------------------------------------------------------
 # Platform
@@ -43,10 +44,11 @@ set row_height    3.78
 # Outline
 # ----------------------------------------------------------------------------
 
-# Sized at the first synthesis so that cells and macros fill the target
-# share of the L after the growth below; the floorplan check prints the
-# width that fits the present netlist
-set box_width          2660.0
+# Sized so that the routed cells and the macros fill the target share of
+# the L core: runs 004 to 006 routed 0.969 mm2 of cells beside 0.948 mm2 of
+# macros, and 2,626 um gives 51.0% (the floorplan check prints the width
+# that fits the present netlist)
+set box_width          2626.0
 set box_aspect         1.6
 set box_height         [expr {$box_width / $box_aspect}]
 set notch_width_share  0.30
@@ -61,12 +63,18 @@ set core_margin_y      [expr {$row_height * 1}]
 # Full-height strip that the second outline gives up
 set west_strip_share   0.114
 set west_strip_width   [expr {$box_height * $west_strip_share}]
+# Width cut from the west of this outline; the base keeps the whole box
+set west_cut           0.0
 
 set utilization_target 51.0
-set utilization_window 3.0
+# Window on the routed block, and the wider one on the projection from
+# placement, which rests on the growth estimate below
+set utilization_window 0.5
+set utilization_window_placed 1.5
 # Cell area still to come after placement, which already holds the scan
-# flops and the design repair: clock tree, hold buffers, timing repair
-set growth_after_place 0.10
+# flops and the design repair: clock tree, hold buffers, timing repair.
+# Runs 004 to 006 grew by about 4% from placement to routing
+set growth_after_place 0.04
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -100,8 +108,10 @@ set north_macro  {tap_master 0}
 
 # Channel below the north row, in front of its pins, above the tap master
 set tap_master_channel 140.0
-# Symbol delay line: east edge off the notch wall, bottom above the notch floor
-set delay_line_notch_gap 40.0
+# Symbol delay line: east edge off the notch wall, bottom above the notch floor.
+# The gap to the wall is a channel for wires only: at 40 um it was the most
+# crowded place of the narrow outline's global route
+set delay_line_notch_gap 80.0
 set delay_line_rise      24.0
 # Keep-out west of its halo at the south-west corner, where the wires from
 # the area above it turn south
@@ -127,6 +137,12 @@ set north_pin_pitch    0.96
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
+
+# TopMetal tracks on the pitch of their own vias: layer, x and y offsets, pitch
+set top_tracks {
+    TopMetal1 1.46 1.46 2.28
+    TopMetal2 2.00 2.00 4.00
+}
 
 set rail_width        0.44
 set top_strap_width   2.20
@@ -188,6 +204,8 @@ set layer_adjustments {Metal2 0.40 Metal3 0.35 Metal4 0.30 Metal5 0.30}
 
 set scan_chain_count  8
 set core_chain_count  7
+# The base swaps and stitches; a second outline reads the base's chains
+set netlist_has_chains 0
 set scan_swap {
     sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
     sg13g2_dfrbp_1  sg13g2_sdfrbp_1
