@@ -234,7 +234,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 repair_design
-repair_timing -setup -hold -hold_margin 0.1
+repair_timing {*}$repair_timing_options
 detailed_placement
 estimate_parasitics -placement
 

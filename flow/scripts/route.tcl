@@ -84,7 +84,7 @@ set summary [timing_summary global_route]
 
 global_route -start_incremental
 repair_design
-repair_timing -setup -hold -hold_margin 0.1
+repair_timing {*}$repair_timing_options
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/congestion_repair.rpt
 if {[file exists $build_dir/congestion_repair.rpt]} {

@@ -13,6 +13,10 @@ set design_level hawkmoth_ec_narrow
 # The base's scan netlist, read as stitched: neither swapped nor restitched
 set netlist_has_chains 1
 
+# Repair may size, buffer and swap like pins, but must not rebuild cones of
+# logic, so that the netlist stays the base's
+lappend repair_timing_options -skip_pin_swap
+
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
