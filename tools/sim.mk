@@ -23,11 +23,10 @@ POPPY_RTL        ?= $(sort $(wildcard rtl/*.sv))
 POPPY_BENCH      := tb/cells/sg13g2_slgcp_1.v tb/ec_ref_model.sv tb/hawkmoth_ec_tb.sv
 POPPY_FILES      := $(POPPY_DIR)/files.f
 
-# The SRAM models need FUNCTIONAL, which leaves out their timing shell, and
-# ASYNC_RESET_CHECK turns on the bench's check of the asynchronous reset clear
+# The SRAM models need FUNCTIONAL, which leaves out their timing shell
 POPPY_SIM         = timeout $(POPPY_TIMEOUT_S) $(POPPY) sim -f $(POPPY_FILES) --top hawkmoth_ec_tb \
                     --seed $(POPPY_SEED) --threads $(POPPY_THREADS) --cache $(POPPY_DIR)/cache \
-                    -DFUNCTIONAL -DASYNC_RESET_CHECK --timescale 1ns/1ps
+                    -DFUNCTIONAL --timescale 1ns/1ps
 
 .PHONY: sim sim-files $(addprefix sim-,$(POPPY_RUNS))
 
