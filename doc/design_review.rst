@@ -47,18 +47,23 @@ R3   LMS updates that wait for the next sample    serious  One slot of ten cycle
      gap of 11 cycles, and miss the limit of 20                                                   gaps of 10, 11, 13, 40
      at any gap of 13 or more.                                                                    and 10 to 40 at random
 
-R4   A register reset while the core waits on a   serious  Held fields without reset. A request   test=reg_reset
-     busy memory is followed by a new access in            that falls while the core is busy gets
-     the next cycle. The old access then                   no acknowledge, and the next rising
-     acknowledges the new one, whose write is              request is a new access (Plan 8).
-     lost. A reset on the sampling edge can also
-     mix old and cleared address bits.
+R4   A register reset while the core waits on a   serious  Held fields without reset. A request   test=reg_reset: register
+     busy memory is followed by a new access in            that falls while the core is busy gets reset alone in mid-
+     the next cycle. The old access then                   no acknowledge, and the next rising    traffic, across writes,
+     acknowledges the new one, whose write is              request is a new access (Plan 8).      across reads that wait on
+     lost. A reset on the sampling edge can also                                                  the estimator, each then
+     mix old and cleared address bits.                                                            an access in the first
+                                                                                                  cycle after it ends
 
-R5   A core reset while the acknowledge crosses   serious  Core side of the handshake cleared by  test=core_reset
-     to reg_clk clears the read data, and reg_ack          reg_rst_n, not rst_n. Macro enable
-     still rises with data 0. A core reset near a          registers without reset (Plan 5, 7).
-     macro clock edge can move A_MEN or A_WEN
-     inside the setup and hold window.
+R5   A core reset while the acknowledge crosses   serious  Core side of the handshake cleared by  test=core_reset: core
+     to reg_clk clears the read data, and reg_ack          reg_rst_n, not rst_n. Macro enable     reset alone in mid-
+     still rises with data 0. A core reset near a          registers without reset (Plan 5, 7).   traffic, across reads and
+     macro clock edge can move A_MEN or A_WEN                                                     memory window accesses,
+     inside the setup and hold window.                                                            then a sample and an
+                                                                                                  access in the first cycle
+                                                                                                  after it ends.
+                                                                                                  test=limits: in a
+                                                                                                  correlation
 
 R6   The estimator reads its settings live. A     serious  Settings copied at the start, invalid  test=settings,
      larger lag count adds fields into unwritten           values clamped and flagged, step       test=limits
@@ -117,16 +122,17 @@ R16  A second estimate after the strobe order has serious  Separate offsets for 
      one, and shifts the pairing under the                 offset only at a load (Interface 3.2,
      running canceller.                                    5.4).
 
-R17  A register reset asserted just before the    serious  reg_rst_n enters the core through a    test=reg_reset,
-     core copies the held fields of a write can            synchronizer as a synchronous clear of test=core_reset. Sign-
-     load some bits and not others. rst_n could            the handshake, and the handshake is    off crossings check not
-     clear the access sequencer while the                  held while the core is in reset        run
+R17  A register reset asserted just before the    serious  reg_rst_n enters the core through a    test=reg_reset and
+     core copies the held fields of a write can            synchronizer as a synchronous clear of test=core_reset as for R4
+     load some bits and not others. rst_n could            the handshake, and the handshake is    and R5, and the sign-off
+     clear the access sequencer while the                  held while the core is in reset        crossings check
      acknowledge and read-data registers stay out          (Interface 7, Plan 7).
      of reset.
 
 R18  Seeds scaled by a fixed shift, independent   serious  Seed scale G(F) = round(305040 / F)    test=fullscale at 1 and
      of the field count, grow with the number of           (Interface 4.5, Plan 4.3).             16 fields, test=pairing
-     fields.                                                                                      at 4
+     fields.                                                                                      at 4, test=long_gains at
+                                                                                                  every count from 1 to 16
 ==== ============================================ ======== ====================================== ==========================
 
 2 Cases found in implementation
