@@ -488,35 +488,47 @@ The sizes follow.
    h   = sqrt(3.894 / 1.6) = 1,560 um
    w   = 1.6 x h = 2,496 um
 
-The cells came out larger than estimated (section 13), so the floorplan
-settings size the box again from the first synthesis. The box is 2,660 by
-1,662.5 um, and the notch is 0.3 w by 0.4 h, 798 by 665 um, with its floor
-at y = 997.5 um and its west wall at x = 1,862 um. The die is the L itself,
+The cells came out larger than estimated (section 13), so the box is sized
+again from the routed blocks. Runs 004 to 006 routed 0.969 mm2 of cells
+beside the 0.948 mm2 of macros, 1.917 mm2 in all. With rows 5.28 um inside
+the vertical edges and 3.78 um inside the horizontal ones, a box 2,626 um
+wide gives an L core of 3.756 mm2, and so 51.0%.
+
+   h   = 2,626 / 1.6 = 1,641.25 um
+   box = 2,626 x 1,641.25 um = 4.310 mm2 (at most 4.313 mm2 allowed)
+
+The notch is 0.3 w by 0.4 h, 787.8 by 656.5 um, with its floor at
+y = 984.75 um and its west wall at x = 1,838.2 um. The die is the L itself,
 a six-corner polygon, so the notch holds no rows, grid or wires and its
 walls are die edges that carry pins. Rows stop 5.28 um (11 sites) inside the
 vertical edges and 3.78 um (one row) inside the horizontal ones.
 
-At the first placement (run 002) the L core of 3.854 mm2 held 0.928 mm2 of
-cells and 0.948 mm2 of macros, 48.7%. The cells are allowed to grow by 10%
-after placement for the clock tree, hold buffers and timing repair, which
-gives 51.1%. The floorplan check fails if that figure lies outside
-51% +- 3%.
+The cells grew by about 4% from placement to routing in runs 004 to 006
+(clock tree, hold buffers and timing repair), and the floorplan check
+projects the placed block with that growth. It fails if the routed block
+lies outside 51.0% +- 0.5, or the projection from placement outside
+51.0% +- 1.5. At run 007 the placed base held 0.939 mm2 of cells and the
+routed one 0.971 mm2, 51.08%.
 
 10.2 Second outline
 -------------------
 
-The second outline gives up a full-height strip on the west side, from the
-same scan-inserted netlist. The strip raises utilization from 51% to 55.5%,
-so it takes 1 - 51 / 55.5 = 8.1% of the L.
+The second outline, ``hawkmoth_ec_narrow``, gives up a full-height strip
+on the west side and lays out the base's scan-inserted netlist again, as
+its chains were stitched. The strip raises utilization from 51% to 55.5%,
+so it takes 1 - 51 / 55.5 = 8.1% of the L core.
 
-   strip area  = 0.081 x 3.892 = 0.315 mm2
-   strip width = 0.315 / 1.6625 = 189.5 um (0.114 h)
+   strip width = 0.114 h = 187.1 um, cut on the site grid at 187.2 um
+   second box  = 2,438.8 x 1,641.25 um = 4.003 mm2 (at most 4.007 mm2)
 
-The second box is 2,470.5 by 1,662.5 um, and the notch keeps its size and
-its place at the east edge. The first placement projects 55.6% for it (run
-002). The base floorplan keeps the strip free of macros and of north pins,
-and places all macros at x = 210.2 um or more, 20.7 um clear of the new west
-edge.
+The cut is a whole number of sites (390), so rows, tracks, straps, macros
+and the north, east and notch pins east of it keep their chip positions
+exactly, and the block's origin moves 187.2 um east. The west pins keep
+their order and layers and move in with the edge. The base floorplan keeps
+the strip free of macros and of north pins, and places all macros at
+x = 207.3 um or more, 20.1 um clear of the new west edge. Timing repair in
+the second outline sizes and buffers but does not rebuild logic, so its
+netlist stays the base's.
 
 10.3 Macros
 -----------
@@ -534,47 +546,51 @@ the south edge.
 ========================= ========================= ==================== ========= =========
 Macros                    Place                     x (um)               y (um)    Pins face
 ========================= ========================= ==================== ========= =========
-Profile 0, 1, 2           South row, west part      210.2, 666.7,        11.3      North
-                                                    1,123.1
-Capture 0                 South row, east end       1,767.3              11.3      North
-Capture 1, 2, 3           East column of the        2,223.8              11.3,     North
-                          south-east leg                                 340.2,
-                                                                         669.1
-Profile 3, 4, 5           North row of the west leg 210.2, 666.7,        1,462.9   South
-                                                    1,203.3
-Delay line                West of the notch wall,   1,405.9              1,020.6   South
+Profile 0, 1, 2           South row, west part      207.3, 664.3,        11.3      North
+                                                    1,120.7
+Capture 0                 South row, east end       1,733.2              11.3      North
+Capture 1, 2, 3           East column of the        2,189.7              11.3,     North
+                          south-east leg                                 336.4,
+                                                                         661.5
+Profile 3, 4, 5           North row of the west leg 207.3, 664.3,        1,440.2   South
+                                                    1,200.9
+Delay line                West of the notch wall,   1,342.0              1,009.3   South
                           above its inner corner
-Tap master                Under the north row's     210.2                1,202.0   South
+Tap master                Under the north row's     207.3                1,179.4   South
                           west end
 ========================= ========================= ==================== ========= =========
 
 The rows and channels follow from the LEF sizes (512x32: 416.64 by 191.34
-um, 256x48: 596.48 by 118.78 um).
+um, 256x48: 596.48 by 118.78 um). The table gives the base outline; in the
+second outline every x is 187.2 um smaller.
 
 * South row. Capture 0 stands 40 um west of the east column, so all four
   capture banks sit beside the correlator. This departs from the first
-  table, which placed it against profile 2, and leaves 227.5 um of open
+  table, which placed it against profile 2, and leaves 195.8 um of open
   rows between profile 2 and capture 0.
 
-* East column. Three macros take 574.0 um of the 987.5 um between the edge
-  margin and the notch floor, so each has a channel of about 137.5 um in
-  front of its pins, the last one up to the notch floor. The column ends
-  19.6 um inside the east edge.
+* East column. Three macros take 574.0 um of the 974.75 um between the edge
+  margin and the notch floor, so each has a channel of 133.6 um in front of
+  its pins, the last one up to the notch floor. The column ends 19.7 um
+  inside the east edge.
 
 * North row. Profile 3 and 4 stand 40 um apart. The north pin zone is the
-  120 um between profile 4 and profile 5 (x = 1,083.3 to 1,203.3), and
-  242 um remain before the notch wall.
+  120 um between profile 4 and profile 5 (x = 1,080.9 to 1,200.9), and
+  220.7 um remain before the notch wall.
 
-* Channels of the north row. The top of the tap master is at 1,320.8, which
-  leaves a channel of 142.0 um in front of profile 3 and 4 (140 um set). The
-  top of the delay line is at 1,211.9, which leaves 250.9 um in front of
+* Channels of the north row. The top of the tap master is at 1,298.1, which
+  leaves a channel of 142.1 um in front of profile 3 and 4 (140 um set). The
+  top of the delay line is at 1,200.6, which leaves 239.6 um in front of
   profile 5.
 
 * Delay line and tap master. Their pins face south into open core. The
-  delay line ends 39.5 um west of the notch wall and stands 23.1 um above the
+  delay line ends 79.5 um west of the notch wall and stands 24.6 um above the
   notch floor. The gap to the wall was first 10 um, which jammed at the
-  first placement and was widened to 40 um (run 002). The tap master ends at
-  x = 806.7, away from the output pins at mid-height.
+  first placement, and then 40 um (run 002). At 40 um it was the most
+  crowded place of the second outline's global route (run 007), since the
+  wires between the west leg's north part and the south leg pass the
+  macro's east side there. It is now 80 um and holds no cells. The tap
+  master ends at x = 803.8, away from the output pins at mid-height.
 
 Each macro has a hard keep-out of 10 um on every side. A gap narrower than
 55 um (half a pin channel) to a neighbour or to the die edge is blocked
@@ -645,7 +661,9 @@ vertical TopMetal1 straps over the whole L and horizontal Metal5 straps over
 the macros only. The TopMetal1 straps are the block's supply pins (``VDD``
 and ``VSS``), 2.2 um wide and 50.4 um apart for each net, with ``VDD`` 25.2
 um east of each ``VSS`` strap. The rails reach them through via stacks.
-TopMetal2 is left to the chip.
+TopMetal2 is left to the chip. The notch belongs to the chip too, so the
+straps of the south-east leg stop 3.3 um short of the notch floor: built up
+to it, they ended 1.32 um from it, where TopMetal1 needs 1.64 um (run 007).
 
 Each macro has Metal4 supply stripes across its short side. ``VSS!`` runs the
 full height, ``VDD!`` covers the 38.8 um next to the pin edge and
@@ -667,7 +685,7 @@ Metal1, Metal5 and TopMetal1 only (run 002).
 The static drop limit is 3% per rail. At the typical supply of 1.20 V that is
 36 mV on ``VDD`` and 36 mV on ``VSS``, counted from the TopMetal1 pins. The
 drop of the chip grid above those pins adds to it and is budgeted by the
-chip. The drop is not measured yet, because there is no routed layout.
+chip. The runs record gives the measured drop of each outline.
 
 12 Timing budget
 ================
@@ -724,37 +742,47 @@ At the first placement (run 002, ideal clocks) the worst setup slack was
 2.3 ns in buffering the select out to every lane. The capture and profile
 read data had +0.58 and +0.69 ns and the sum tree +0.75 ns. Each lane now
 loads its own copy of the select, and the sum tree adds at most three words a
-stage (one stage more than placed in run 002). The runs record has no
-placement of this RTL yet.
+stage (one stage more than placed in run 002). Runs 003 to 007 place and
+route this RTL, and the runs record gives their slack.
 
 13 Sizes
 ========
 
-Cells were counted by unit at the first synthesis (run 001), for 12 lanes and
-for the 10 lanes in use, against the planned split in the following table.
-The counts are taken from a synthesis that keeps the unit borders, so their
-totals exceed the flat netlists of 43,112 cells at 12 lanes and 38,637 at 10.
+The first estimate was about 31,000 cells: 27,100 in the units and about
+2,960 buffers on the wide nets below. The frozen RTL at ``LANES`` = 10, the
+smallest accepted value, synthesizes to 38,726 cells (flat netlist), and
+the plan is corrected to that figure. The following table gives the
+estimate by unit beside the count of the frozen RTL, from a synthesis that
+keeps the unit borders (``make counts``), so its total exceeds the flat
+netlist.
 
-==================================================== ============ ============ ============ ============
-Plan group                                           Planned, 12  Counted, 12  Planned, 10  Counted, 10
-==================================================== ============ ============ ============ ============
-Lanes                                                15,600       28,236       13,000       19,060
-LMS, symbol window, tree, subtractor, ports          3,800        7,820        3,800        6,704
-Correlator, pattern, capture, profile, window search 6,500        11,099       6,500        9,179
-Delay line, tap master control, sequencer            1,800        1,327        1,800        1,512
-Registers, register port and crossing                2,000        1,993        2,000        1,974
-Unit tops                                                         1,091                     961
-Total                                                29,700       51,566       27,100       39,390
-==================================================== ============ ============ ============ ============
+==================================================== ======== ======== ===== ===============================
+Plan group                                           Estimate Counted  Ratio Where the estimate was low
+==================================================== ======== ======== ===== ===============================
+Lanes                                                13,000   19,450   1.50  Tap select mux and products
+LMS, symbol window, tree, subtractor, ports          3,800    6,881    1.81  Sum tree and LMS adders
+Correlator, pattern, capture, profile, window search 6,500    9,226    1.42  Window search compares
+Delay line, tap master control, sequencer            1,800    1,516    0.84
+Registers, register port and crossing                2,000    1,982    0.99
+Unit tops                                                     998
+Total                                                27,100   40,053   1.48
+==================================================== ======== ======== ===== ===============================
 
-A lane was planned at 1,300 cells and counts 1,906 at 10 lanes. Its ten
-48-bit taps take 480 flops and ten clock gates, the tap select is a
-10:1 multiplexer of 48 bits, and the two 24x4 products take several hundred
-cells more. Every accepted lane count exceeds the planned 31,000 cells, and
-10 lanes, the smallest, come nearest. The design is still about 1.25 times
-the plan, and the estimate is not met. The later per-lane select copies (four
-flops a lane) and the third sum-tree stage (178 flops) are not in these
-counts.
+The estimate was low where the datapath is wide. A lane was estimated at
+1,300 cells and counts 1,945: its ten 48-bit taps take 480 flops and ten
+clock gates, its own copy of the tap select (four flops) drives a 10:1
+multiplexer of 48 bits, and the two 24x4 products take several hundred
+cells more. In the second group the sum tree (3,535 cells, ten words per
+component in stages of at most three) and the LMS update (1,990 cells)
+take most of the excess, and in the third the window search (3,819 cells).
+The control units came out near or under their estimates. Twelve lanes
+counted 43,112 cells at the first synthesis (run 001), so 10 lanes, the
+smallest value that the specification accepts, comes nearest the
+estimate.
+
+After layout the base holds about 47,700 cells (runs 006 and 007): the
+scan swap keeps the count, and design repair, port buffers, the clock
+tree and hold buffers add about 9,000.
 
 Buffers are counted apart, because the fanout limit of 8 binds three wide
 nets. A fanout-8 tree over N sinks needs about N / 8 + N / 64 + ... = N / 7

@@ -174,14 +174,18 @@ pictures: $(CONGESTION_PICTURE) $(LAYOUT_PICTURE)
 # Sign-off
 # ----------------------------------------------------------------------------
 
+# Sign-off's own parallel jobs, a share of the cores for each outline
+SIGNOFF_JOBS ?= 6
 SIGNOFF_DIR := build/signoff/$(LEVEL)
 SIGNOFF_LOG := build/signoff/$(LEVEL).log
 SIGNOFF_PID := build/signoff/$(LEVEL).pid
 
 # The whole sign-off and the project's own checks on one routed outline,
 # rebuilt from the sources as far as they changed
+# SIGNOFF_ARGS=--record renews runs/signoff.csv once a change moves the
+# figures, and SIGNOFF_ARGS=--release applies the release bars
 signoff-level: $(FINAL_DEF) $(FINAL_GDS) views
-	$(SIGNOFF_TOOL) run $(SIGNOFF) --out $(SIGNOFF_DIR) -j $(BACKEND_THREADS)
+	$(SIGNOFF_TOOL) run $(SIGNOFF) --out $(SIGNOFF_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	$(MAKE) final-checks
 
 # Both outlines side by side once the base is placed, since the narrow one
