@@ -17,49 +17,68 @@ flat hard block in IHP SG13G2 with 12 SRAM macros inside, built with 10 lanes
 Hawkmoth-EC interface specification, and the floorplan and budgets are
 derived in the Hawkmoth-EC design plan, sections 10 to 12.
 
-The die is an L, a six-corner polygon inside a box of 2,660 by 1,662.5 um.
-The north-east notch of 798 by 665 um holds the front end's ADC interface and
-AGC. Its floor lies at y = 997.5 um and its west wall at x = 1,862 um, and
-the block has no rows, supply grid or wires in it. Coordinates below are in
-um, with x from the west edge and y from the south edge of the box.
+The block comes in two outlines of one netlist, listed in the following
+table. The second is the base less a full-height strip on the west side,
+laid out again from the base's scan-inserted netlist. Each is an L, a
+six-corner die polygon, whose north-east notch holds the front end's ADC
+interface and AGC. The block has no rows, supply grid or wires in the
+notch. Coordinates are in um, from the south-west corner of each
+outline's box.
+
+====================== ==================== ==================== ==============
+Outline                Box (um)             Notch floor, wall    Origin in chip
+====================== ==================== ==================== ==============
+``hawkmoth_ec``        2,626 x 1,641.25     y 984.75, x 1,838.2  x0
+``hawkmoth_ec_narrow`` 2,438.8 x 1,641.25   y 984.75, x 1,651.0  x0 + 187.2
+====================== ==================== ==================== ==============
+
+The strip is 187.2 um, 390 sites, so every place east of it keeps its chip
+position: a point at x in the narrow outline lies at x + 187.2 in the base.
+The east edge, the notch, the macros, the supply straps and the north,
+east and notch pins therefore stand at the same chip positions in both.
+Both outlines are the module ``hawkmoth_ec`` and use the same netlist,
+timing constraints and port budgets.
 
 2 Pins
 ======
 
 Each signal pin is on the edge next to the logic that serves it, and each
 port is registered next to its pin. Signal pins are 0.3 by 1.0 um. The
-following table lists the pins as placed.
+following table lists the pins as placed, by interface, with positions in
+the base outline. In the narrow outline every x is 187.2 um smaller, and
+the west pins stay on the west edge (x = 0) at the same heights.
 
 ================= ============================== ====== ========================== ========= =======
-Group             Ports                          Count  Edge and position (um)     Layer     Clock
+Interface         Ports                          Count  Edge and position (um)     Layer     Clock
 ================= ============================== ====== ========================== ========= =======
-Received samples  rx_valid, rx_i[9:0], rx_q[9:0] 21     Notch floor, x 1,911.8 to  Metal2,   clk
-                                                        2,112.0                    Metal4
-Transmit symbols  tx_valid, tx_level[2:0],       6      East, y 880.3 to 982.4     Metal3    clk
+Received samples  rx_valid, rx_i[9:0], rx_q[9:0] 21     Notch floor, x 1,888.3 to  Metal2,   clk
+                                                        2,088.0                    Metal4
+Transmit symbols  tx_valid, tx_level[2:0],       6      East, y 872.8 to 969.8     Metal3    clk
                   tx_sync, tx_parity
-Cancelled samples out_valid, out_i[9:0],         21     West, y 731.2 to 931.1     Metal3    clk
+Cancelled samples out_valid, out_i[9:0],         21     West, y 720.7 to 920.6     Metal3    clk
                   out_q[9:0]
-Register port     reg_req, reg_write,            75     North pin zone, x 1,099.2  Metal2,   reg_clk
-                  reg_addr[7:0],                        to 1,170.2                 Metal4
+Register port     reg_req, reg_write,            75     North, x 1,096.8 to        Metal2,   reg_clk
+                  reg_addr[7:0],                        1,167.8                    Metal4
                   reg_wdata[31:0], reg_ack,
                   reg_rdata[31:0]
-Clocks and resets reg_clk, reg_rst_n, clk, rst_n 4      North pin zone, x 1,097.3, Metal2,   none
-                                                        1,098.2, 1,171.2 and       Metal4
-                                                        1,172.2
-Scan              scan_mode, scan_en,            18     North pin zone, x 1,173.1  Metal2,   both
-                  scan_in[7:0], scan_out[7:0]           to 1,189.4                 Metal4
+Clocks and resets reg_clk, reg_rst_n, clk, rst_n 4      North, x 1,094.9, 1,095.8, Metal2,   none
+                                                        1,168.8 and 1,169.8        Metal4
+Scan              scan_mode, scan_en,            18     North, x 1,170.7 to        Metal2,   both
+                  scan_in[7:0], scan_out[7:0]           1,187.0                    Metal4
 Supplies          VDD, VSS                       straps Vertical straps over the   TopMetal1 none
                                                         L (section 3)
 ================= ============================== ====== ========================== ========= =======
 
 Pins on the north edge and the notch floor alternate between Metal2 and
 Metal4. The north pins stand 0.96 um apart in the gap of the north SRAM row
-(x = 1,083.3 to 1,203.3), in the order reg_clk, reg_rst_n, reg_req,
-reg_write, reg_addr, reg_wdata, reg_ack, reg_rdata, clk, rst_n, scan_mode,
-scan_en, scan_in and scan_out, each bus lowest bit first. The received and
-cancelled sample pins stand about 10 um apart and the transmit pins about
-20.5 um. No pin lies in the west 189.5 um of the north edge, which the second
-outline removes (section 9).
+(x = 1,080.9 to 1,200.9 in the base), in the order reg_clk, reg_rst_n,
+reg_req, reg_write, reg_addr, reg_wdata, reg_ack, reg_rdata, clk, rst_n,
+scan_mode, scan_en, scan_in and scan_out, each bus lowest bit first. The
+received and cancelled sample pins stand about 10 um apart and the transmit
+pins about 19.4 um. The notch floor pins end 0.21 um below the floor, the
+spacing of their layers. ``make compare-pins`` compares the two outlines'
+pins (chip positions of the north, east and notch pins, order and layers of
+the west pins).
 
 3 Supplies and grid
 ===================
@@ -71,19 +90,23 @@ rows, joined by via stacks to vertical TopMetal1 straps. The SRAM supplies
 through horizontal Metal5 straps that stand over the macros only.
 
 The TopMetal1 straps are the supply pins. They are 2.2 um wide, and the
-straps of each net stand 50.4 um apart, the first ``VSS`` strap at x = 18.9
-and the first ``VDD`` strap at x = 44.1, so the nets alternate every 25.2 um.
-They run over the L only and stop at the notch walls.
+straps of each net stand 50.4 um apart, with ``VSS`` at chip x = 18.9 +
+50.4 k and ``VDD`` at 44.1 + 50.4 k in the base's frame, so the nets
+alternate every 25.2 um. The narrow outline keeps the same chip positions
+(its first core straps are ``VSS`` at x = 33.3 and ``VDD`` at x = 58.5 of its
+own frame). The straps run over the L only, and stop 3.3 um short of the
+notch floor and wall, so the chip may place other layout in the notch.
+Short TopMetal1 pieces over the macros join their Metal5 straps.
 
 The chip connects the block with horizontal TopMetal2 straps that cross the
-TopMetal1 pins, with vias at the crossings. TopMetal2 carries nothing of the
-block and is the chip's layer over it. Signals of the block use Metal1 to
-Metal5 only.
+TopMetal1 pins, with TopVia2 at the crossings. TopMetal2 carries nothing of
+the block and is the chip's layer over it. Signals of the block use Metal2
+to Metal5 only.
 
 The static drop limit is 3% per rail (36 mV at 1.20 V), counted from the
-TopMetal1 pins. The drop of the chip grid down to those pins adds to it, so
-the chip must budget its own share separately. Power and drop are not
-measured yet.
+TopMetal1 pins, and the drop of the chip grid down to those pins adds to
+it. Section 10 gives the block's measured power and drop for each outline,
+which is the share of the chip's budget that the block takes.
 
 4 Clocks and resets
 ===================
@@ -121,8 +144,9 @@ In the test modes ``scan_mode`` is 1, both clocks come from their ports at
 synchronizers. ``scan_en`` selects shift and is also the test enable of the
 clock gates. Chains 0 to 6 are clocked by ``clk`` and chain 7 by ``reg_clk``,
 so the chip must run both clocks while shifting. Each chain runs from
-``scan_in[n]`` to ``scan_out[n]``. At the first placement the core chains
-held 1,322 or 1,323 flops and chain 7 held 79, so a load takes about 53 us.
+``scan_in[n]`` to ``scan_out[n]``. The core chains hold 1,354 or 1,355 flops
+and chain 7 holds 79, so a load takes about 54 us. Both outlines have the
+same chains, stitched once in the base.
 In operation ``scan_mode`` and ``scan_en`` must be 0. The SRAM arrays are not
 in the chains, and their BIST ports are tied off inside the block. They are
 tested through the memory window of the registers (interface specification,
@@ -152,35 +176,40 @@ of setup uncertainty, and hold with 50 ps, with derates of 5%.
 7 Hand-off views
 ================
 
-The views are built from the routed database of the base outline by the
-make targets in the following table. None of them comes from a signed-off
-database yet, so none is delivered.
+``make views`` builds the hand-off set of the base outline in
+``build/hawkmoth_ec/views``, and ``make views LEVEL=hawkmoth_ec_narrow`` that
+of the narrow one in ``build/hawkmoth_ec_narrow/views``. Each set holds the
+files in the following table.
 
-======== ============================================ ========================== ==========================
-View     Content                                      Corners or modes           Built by
-======== ============================================ ========================== ==========================
-SDC      Constraints of the block                     func, capture, shift       ``make final``
-Netlist  Verilog netlist, scan included               One                        ``make final``
-DEF      Routed block with the L outline, pins and    One                        ``make final``
-         supply grid
-GDS      Layout of the block, with the kit's cells    One                        ``make gds``
-         and SRAMs merged in
-LEF      Abstract with the outline, signal pins and   One                        ``make views``
-         TopMetal1 supply pins
-Liberty  Timing model of the ports, one corner a      slow_1p08V_125C,           ``make views``
-         session                                      typ_1p20V_25C,
+======== ============================================ ==========================
+View     Content                                      Corners or modes
+======== ============================================ ==========================
+GDS      Layout, with the kit's cells and SRAMs       One
+         merged in
+Netlist  Verilog netlist, scan included, no fill      One
+LEF      Abstract: outline, pins, obstructions        One
+Liberty  Timing model of the ports                    slow_1p08V_125C,
+                                                      typ_1p20V_25C,
                                                       fast_1p32V_m40C
-SPEF     Extracted parasitics of the routed block     One                        ``make final``
-======== ============================================ ========================== ==========================
+SPEF     Extracted parasitics, wire capacitance       slow (x 1.12), typ,
+         scaled as the sign-off's RC corners          fast (x 0.88)
+SDC      Constraints as read, one file a mode         func, capture, shift
+======== ============================================ ==========================
 
-The constraints are ``flow/constraints/hawkmoth_ec.sdc``, which selects its
-mode from the variable ``MODE``. The Liberty views are models of the port
-paths. Final chip timing should read the netlist and the SPEF of the block
-flat, because the models cannot show the register crossing or the early
-SRAM clock inside the block. The abstract's obstruction covers the whole
-bounding box, the notch included, so the chip must not place the front end
-in the notch on the strength of the LEF alone until the abstract follows
-the L.
+The abstract describes the L. Its obstructions are the L polygon on Metal1
+to TopMetal1 and on their cuts, TopMetal2 and TopVia2 are free, and an
+OVERLAP polygon gives the outline to the chip's placer. ``make views`` checks
+that no obstruction or pin of the abstract lies in the notch and that
+TopMetal2 is free, and the check is seen to fail on obstructions over the
+whole box (``make abstract-bad``).
+
+Each Liberty view is written in a session with its corner alone, from an
+SDC without the port drivers, so that its clock-to-output is that corner's.
+The models cover the port paths. Final chip timing should read the netlist
+and the SPEF of the block flat, because the models cannot show the register
+crossing or the early SRAM clock inside the block. The source constraints
+are ``flow/constraints/hawkmoth_ec.sdc``, which selects its mode from the
+variable ``MODE``.
 
 8 What the chip provides
 ========================
@@ -201,23 +230,46 @@ The chip must provide the following.
 ================
 
 The second outline (``hawkmoth_ec_narrow``) gives up a full-height strip of
-189.5 um on the west side, which raises utilization from 51% to 55.5%, and
-its box is 2,470.5 by 1,662.5 um. It is built from the same scan-inserted
-netlist after the base outline closes, and both outlines are delivered. The
-north, east and notch pins keep their positions. The west pins move in with
-the edge and keep their order and layer. The second outline is not built yet.
+187.2 um on the west side, which raises utilization over the L core from
+51% to 55.5%. It reads the base's netlist as its scan chains were stitched,
+and its timing repair sizes and buffers but does not rebuild logic, so that
+its netlist is the base's in logic and ports. Its macros, north, east and
+notch pins and supply straps keep their chip positions, and its origin
+lies 187.2 um east of the base's. Its west pins move in with the edge and
+keep their order and layers. Its port budgets, clocks, resets and scan are
+those of the base.
 
-10 Known limitations
+10 Power and drop
+=================
+
+The following table gives each outline's power on the bench's workload at
+the typical corner, with its parasitics, and its static drop, both from
+sign-off run 008. Each supply is fed over its TopMetal1 pins, where the
+chip's TopMetal2 straps reach them, so the drop is the block's own share
+of the chip's budget.
+
+========================== ================== ======================
+Figure                     ``hawkmoth_ec``    ``hawkmoth_ec_narrow``
+========================== ================== ======================
+Power (mW)                 45.2               45.5
+SRAMs' share (mW)          3.57               3.57
+Static drop, worst rail    0.048% (0.58 mV)   0.055% (0.66 mV)
+========================== ================== ======================
+
+The SRAMs' power comes from their Liberty, whose clock pin carries the
+energy of each read and write, at the access rates of the workload.
+
+11 Known limitations
 ====================
 
 The block has the following limitations.
 
-* The block is not signed off. The last whole sign-off run (run 005 of the
-  runs record) passed 25 checks and failed placement legality, which the
-  flow now mends; the rebuilt block (run 006) passed the checks that the
-  fix touches, and a whole run on it is still to be made.
-* The block counts about 1.25 times the planned standard cells (38,637 at
-  synthesis), although 10 lanes is the smallest accepted count.
+* Both outlines pass a whole sign-off (run 008 of the runs record). Four
+  mutants of the RTL survive the bench and are believed, not proven, to
+  change no observable output, and one more is caught only by a long run.
+* The block holds 38,726 cells at synthesis, against the first estimate of
+  about 31,000. The plan is corrected to the synthesized count, and 10 lanes
+  is the smallest value that the specification accepts.
 * After each tap load, 24 samples pass uncancelled, and samples also pass
   uncancelled while no tap set is loaded or while bypass is set.
 * A symbol stream that lags its paired samples by more than four symbols
@@ -227,5 +279,4 @@ The block has the following limitations.
 * The SRAMs have no BIST and are not covered by scan.
 * The kit characterizes the SRAM fast Liberty at -55 C and the cells at
   -40 C, and the fast corner times the macros with that view as it is.
-* Only static drop is checked (0.046% in run 005, fed at the TopMetal1
-  pins). Current density is not judged.
+* Only static drop is checked. Current density is not judged.

@@ -20,4 +20,8 @@ Run  Stage reached              Commit   Cells        WNS     TNS    Hold   Over
 004  Routed, whole sign-off     a5f9715  49,293       +0.942  0      +0.097 0        0     0.98    004-first-route-signoff
 005  Routed, whole sign-off     42170dc* 47,937       +0.651  0      +0.083 0        0     0.97    005-second-route-signoff
 006  Routed, partial sign-off   42170dc  47,596       +0.880  0      +0.075 0        0     0.97    006-region-fix
+007  Routed, base at 2,626 um   a9f389e  47,868       +0.908  0      +0.104 0        0     0.97    007-outlines
+007  Routed, narrow outline     993a1fa  -            +0.803  0      +0.104 0        0     0.97    007-outlines
+008  Base, whole sign-off       07a29a4  47,868       +0.908  0      +0.104 0        0     0.97    008-signoff-both-outlines
+008  Narrow, whole sign-off     07a29a4  48,084       +0.771  0      +0.098 0        0     0.97    008-signoff-both-outlines
 ==== ========================== ======== ============ ======= ====== ====== ======== ===== ======= =====================
