@@ -29,7 +29,6 @@ Verdicts
 ::
 
     base outline, hawkmoth_ec
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
     PASS  design       14 of 14 items passed, 3 s
@@ -67,7 +66,6 @@ Verdicts
 
     narrow outline, hawkmoth_ec_narrow (run again after the kill)
     N/A   rebuilt      no [[rebuilt]] view is listed
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  design       14 of 14 items passed, 4 s
     PASS  size         2 of 2 items passed, 18 s
     PASS  structure    6 of 6 items passed, 62 s
@@ -102,9 +100,9 @@ Verdicts
     N/A   record       16 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS hawkmoth_ec_narrow: 29 passed; not applicable: lock, rebuilt, levels, faults, record
 
-Each outline passed every check of the sign-off. The lock check had
-nothing to compare in the clean checkout, which holds no copy of the
-locked limits beside it; the limits files of ``signoff/`` were compared
+Each outline passed every check of the sign-off. The lock line is left
+out above: the lock check had nothing to compare in the clean checkout,
+which holds no copy of the locked limits beside it; the limits files of ``signoff/`` were compared
 with the locked ones in the working checkout (``signoff lock``: LOCK
 PASS). The project's own checks passed on the same layouts:
 
