@@ -181,9 +181,9 @@ SIGNOFF_LOG := build/signoff/$(LEVEL).log
 SIGNOFF_PID := build/signoff/$(LEVEL).pid
 
 # The whole sign-off and the project's own checks on one routed outline,
-# rebuilt from the sources as far as they changed
-# SIGNOFF_ARGS=--record renews runs/signoff.csv once a change moves the
-# figures, and SIGNOFF_ARGS=--release applies the release bars
+# rebuilt from the sources as far as they changed. SIGNOFF_ARGS=--record
+# renews runs/signoff.csv once a change moves the figures, and
+# SIGNOFF_ARGS=--release applies the release bars.
 signoff-level: $(FINAL_DEF) $(FINAL_GDS) views
 	$(SIGNOFF_TOOL) run $(SIGNOFF) --out $(SIGNOFF_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	$(MAKE) final-checks
@@ -210,9 +210,9 @@ signoff-background: $(FINAL_DEF) $(FINAL_GDS)
 	@mkdir -p build/signoff
 	@if [ -s $(SIGNOFF_PID) ] && kill -0 $$(cat $(SIGNOFF_PID)) 2>/dev/null; then \
 	    echo "signoff: run $$(cat $(SIGNOFF_PID)) is still going, see $(SIGNOFF_LOG)"; exit 1; fi
-	nohup $(SIGNOFF_TOOL) run $(SIGNOFF) --out $(SIGNOFF_DIR) -j $(BACKEND_THREADS) > $(SIGNOFF_LOG) 2>&1 & \
+	nohup $(SIGNOFF_TOOL) run $(SIGNOFF) --out $(SIGNOFF_DIR) -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOG) 2>&1 & \
 	    echo $$! > $(SIGNOFF_PID)
 	@echo "signoff: started $$(cat $(SIGNOFF_PID)), report in $(SIGNOFF_DIR)/report.json"
 
 timing: $(FINAL_DEF)
-	$(SIGNOFF_TOOL) run $(SIGNOFF) --only slack,electrical,clocks --out build/signoff/timing -j $(BACKEND_THREADS)
+	$(SIGNOFF_TOOL) run $(SIGNOFF) --only slack,electrical,clocks --out build/signoff/timing_$(LEVEL) -j $(SIGNOFF_JOBS)
