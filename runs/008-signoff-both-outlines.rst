@@ -253,3 +253,9 @@ Not judged or weak
   0a1410f: ``long_abort`` 16.6 s, ``long_gains`` 81.3 s and
   ``long_counters`` 113.4 s.
 * Static drop only; current density is not judged.
+* After the tag, commit b3abc50 holds a memory wait that meets several
+  running units to 1,000 cycles; before, such a wait was neither judged
+  nor counted. No access of the present runs meets several units, so the
+  new bound has not been exercised. The twelve runs then passed in 36.2 s
+  (``make -f tb/bench.mk bench``), and sign-off's lock, design and bench
+  checks passed.
