@@ -10,6 +10,9 @@ DESIGN    := hawkmoth_ec
 BASE      := hawkmoth_ec
 NARROW    := hawkmoth_ec_narrow
 LEVELS    := $(BASE) $(NARROW)
+# Revision 2: a metal-only fix on each outline's final database
+ECO_LEVELS := $(BASE)_eco1 $(NARROW)_eco1
+ECO_START  := $(patsubst %_eco1,%,$(filter $(ECO_LEVELS),$(LEVEL)))
 LEVEL     ?= $(BASE)
 BUILD     := build/$(LEVEL)
 ifndef RTL
@@ -273,8 +276,10 @@ test-flow-checks: $(SYNTH_NET)
 	    tap_master.u_sram.u_macro/VDDARRAY! is not reached by the grid|supply faults)
 
 # Pins of the two outlines at one stage: chip positions and west order
-PINS_STAGE ?= place
-PINS_DEFS  := --base build/$(BASE)/$(PINS_STAGE)/$(DESIGN).def --narrow build/$(NARROW)/$(PINS_STAGE)/$(DESIGN).def
+PINS_STAGE  ?= place
+PINS_BASE   ?= $(BASE)
+PINS_NARROW ?= $(NARROW)
+PINS_DEFS   := --base build/$(PINS_BASE)/$(PINS_STAGE)/$(DESIGN).def --narrow build/$(PINS_NARROW)/$(PINS_STAGE)/$(DESIGN).def
 
 compare-pins:
 	python3 scripts/compare_pins.py $(PINS_DEFS)
@@ -299,13 +304,18 @@ clean:
 # Simulation checks of the scan chains and of unknowns after reset
 include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
 include flow/backend.mk
+include flow/eco.mk
 
 # The project's own checks on the routed block
+# On an ECO level, the floorplan check counts the spare gates that the fix
+# used as logic
 final-checks: $(FINAL_DEF) $(FINAL_NET) $(VIEWS_DIR)/$(DESIGN).lef
-	CHECK_STAGE=routed DEF_FILE=$(FINAL_DEF) $(VIEW_RUN) scripts/check_floorplan.tcl
+	CHECK_STAGE=routed DEF_FILE=$(FINAL_DEF) $(if $(ECO_START),SPARES_USED=$(FINAL_DIR)/spares_used.txt) \
+	    $(VIEW_RUN) scripts/check_floorplan.tcl
 	python3 scripts/check_abstract.py --lef $(VIEWS_DIR)/$(DESIGN).lef --def $(FINAL_DEF)
 	$(MAKE) xcheck-netlist NETLIST=$(FINAL_NET)
 	$(MAKE) scan-sim NETLIST=$(FINAL_NET)
+	$(if $(ECO_START),$(MAKE) check-floorplan-eco-bad eco-equiv eco-equiv-bad)
 
 # Small pictures of the routed block and its first global route, for the
 # README and the runs record; generated here and committed

@@ -9,7 +9,19 @@ BACKEND_THREADS := 4
 BACKEND_RUN      = $(PNR_TOOL) -no_init -threads $(BACKEND_THREADS) -exit
 BACKEND_FAILS   := 'FLOW FAIL|ERROR|Error'
 
-.PHONY: cts route final gds views abstract-bad pictures signoff signoff-level signoff-background timing $(addprefix signoff-,$(LEVELS))
+.PHONY: cts route final gds views abstract-bad pictures signoff signoff-level signoff-background timing \
+        $(addprefix signoff-,$(LEVELS) $(ECO_LEVELS))
+
+# Final files of a level, made by the stages below or, for a metal-only
+# fix, by the ECO stages in eco.mk
+FINAL_DIR  := $(BUILD)/final
+FINAL_DB   := $(FINAL_DIR)/$(DESIGN).odb
+FINAL_DEF  := $(FINAL_DIR)/$(DESIGN).def
+FINAL_NET  := $(FINAL_DIR)/$(DESIGN).v
+FINAL_SPEF := $(FINAL_DIR)/$(DESIGN).spef
+FINAL_SPARES := $(FINAL_DIR)/spares.rpt
+
+ifeq ($(ECO_START),)
 
 # ----------------------------------------------------------------------------
 # Clock tree and repair
@@ -51,17 +63,10 @@ route: $(ROUTED_DB)
 # Fill, final database, netlist and parasitics
 # ----------------------------------------------------------------------------
 
-FINAL_DIR  := $(BUILD)/final
-FINAL_DB   := $(FINAL_DIR)/$(DESIGN).odb
-FINAL_DEF  := $(FINAL_DIR)/$(DESIGN).def
-FINAL_NET  := $(FINAL_DIR)/$(DESIGN).v
-FINAL_SPEF := $(FINAL_DIR)/$(DESIGN).spef
 FINAL_IN   := $(ROUTED_DB) $(SDC) $(SETTINGS) $(SCRIPTS)/corners.tcl $(SCRIPTS)/finish.tcl $(SCRIPTS)/checks.tcl
 
 $(FINAL_DIR)/inputs.sha: $(ROUTED_DB) FORCE
 	$(call stamp,$(FINAL_IN),$(BACKEND_RUN) $(TOOL_VERSIONS))
-
-FINAL_SPARES := $(FINAL_DIR)/spares.rpt
 
 $(FINAL_DB) $(FINAL_DEF) $(FINAL_NET) $(FINAL_SPEF) $(FINAL_SPARES) &: $(FINAL_DIR)/inputs.sha
 	BUILD_DIR=$(FINAL_DIR) ROUTED_DB=$(ROUTED_DB) $(BACKEND_RUN) $(SCRIPTS)/finish.tcl > $(FINAL_DIR)/finish.log 2>&1 \
@@ -69,6 +74,8 @@ $(FINAL_DB) $(FINAL_DEF) $(FINAL_NET) $(FINAL_SPEF) $(FINAL_SPARES) &: $(FINAL_D
 	@grep -E '^final:' $(FINAL_DIR)/finish.log
 
 final: $(FINAL_DB)
+
+endif
 
 # ----------------------------------------------------------------------------
 # GDS
@@ -194,18 +201,20 @@ signoff-level: $(FINAL_DEF) $(FINAL_GDS) views
 	$(SIGNOFF_TOOL) run $(SIGNOFF) --out $(SIGNOFF_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	$(MAKE) final-checks
 
-# Both outlines side by side once the base is placed, since the narrow one
-# starts from the base's scan netlist; LEVEL on the command line picks one
+# The two outlines side by side once the base is placed, since the narrow
+# one starts from the base's scan netlist, then the fix on each; two runs
+# at a time fit in memory. LEVEL on the command line picks one
 ifeq ($(origin LEVEL),command line)
 signoff: signoff-level
 else
 signoff:
 	$(MAKE) --no-print-directory LEVEL=$(BASE) place
-	$(MAKE) --no-print-directory -j 2 $(addprefix signoff-,$(LEVELS))
+	$(MAKE) --no-print-directory -j 2 $(addprefix signoff-,$(LEVELS) $(ECO_LEVELS))
 	$(MAKE) --no-print-directory compare-pins PINS_STAGE=final
+	$(MAKE) --no-print-directory compare-pins PINS_STAGE=final $(foreach level,$(ECO_LEVELS),$(if $(findstring $(NARROW),$(level)),PINS_NARROW,PINS_BASE)=$(level))
 endif
 
-$(addprefix signoff-,$(LEVELS)): signoff-%:
+$(addprefix signoff-,$(LEVELS) $(ECO_LEVELS)): signoff-%:
 	@mkdir -p build/signoff
 	$(MAKE) --no-print-directory LEVEL=$* signoff-level > build/signoff/$*.make.log 2>&1 \
 	    || { tail -30 build/signoff/$*.make.log; exit 1; }

@@ -11,7 +11,7 @@ source $::env(LAYOUT_SETTINGS)
 
 set target_aspect        1.6
 set target_notch         {0.30 0.40}
-set target_utilization   [dict get {hawkmoth_ec 51.0 hawkmoth_ec_narrow 55.5} $design_level]
+set target_utilization   [dict get {hawkmoth_ec 51.0 hawkmoth_ec_narrow 55.5 hawkmoth_ec_eco1 51.0 hawkmoth_ec_narrow_eco1 55.5} $design_level]
 set target_west_strip    0.114
 set target_chains        8
 set target_core_chains   7
@@ -36,6 +36,14 @@ foreach lef $macro_lefs {
     read_lef $lef
 }
 read_def $::env(DEF_FILE)
+
+# Spare gates that a metal-only fix has joined to the logic
+set spares_used {}
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+    set file [open $::env(SPARES_USED)]
+    set spares_used [split [string trim [read $file]] \n]
+    close $file
+}
 
 if {[info exists ::env(DAMAGE)] && $::env(DAMAGE) ne ""} {
     puts "check: applying $::env(DAMAGE)"
@@ -115,6 +123,7 @@ set macro_area 0.0
 set macros {}
 set logic_cells {}
 set spares {}
+set used_spares {}
 set scan_flops {}
 set plain_flops {}
 set physical {}
@@ -135,6 +144,11 @@ foreach inst [$block getInsts] {
         continue
     }
     set cell_area [expr {$cell_area + $area}]
+    if {[$inst getName] in $spares_used} {
+        lappend logic_cells $inst
+        lappend used_spares $inst
+        continue
+    }
     if {[string match spare_* [$inst getName]]} {
         set spare_area [expr {$spare_area + $area}]
         lappend spares $inst
@@ -153,6 +167,15 @@ dict for {type count} $physical {
 }
 puts [format "check: counted %d logic cells and %d spare cells (%.0f um2); left out %s" \
     [llength $logic_cells] [llength $spares] $spare_area [expr {[llength $left_out] ? [join $left_out {, }] : "nothing"}]]
+if {[llength $spares_used]} {
+    if {[llength $used_spares] != [llength $spares_used]} {
+        fault "[llength $spares_used] spares are listed as used, [llength $used_spares] of them are in the layout"
+    }
+    foreach inst $used_spares {
+        if {![string match spare_* [$inst getName]]} { fault "[$inst getName], listed as a used spare, is no spare" }
+    }
+    passed "spares: [llength $used_spares] used by a fix, counted as logic: [join [lmap inst $used_spares {$inst getName}] {, }]"
+}
 # A routed block has all its cells, so nothing is added to it
 set window $utilization_window_placed
 if {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "routed"} {
@@ -615,6 +638,7 @@ set far_flop 0
 set worst 0.0
 set worst_flop 0.0
 foreach inst $logic_cells {
+    if {$inst in $used_spares} continue
     set box [$inst getBBox]
     set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
     set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
