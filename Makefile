@@ -242,7 +242,7 @@ ci-flow: place equiv early check-floorplan check-floorplan-bad decap-capacitance
 	$(MAKE) --no-print-directory LEVEL=$(NARROW) place early check-floorplan
 	$(MAKE) --no-print-directory compare-pins compare-pins-bad
 
-ci: function ci-flow
+ci: function eco-bench eco-bench-frozen ci-flow
 
 # ----------------------------------------------------------------------------
 # Bad inputs

@@ -53,21 +53,25 @@ eco-synth: $(ECO_SYNTH_NET)
 # ----------------------------------------------------------------------------
 
 ECO_CONFIGS := $(foreach level,$(ECO_LEVELS),signoff/$(level).toml)
+ECO_BENCH_CHECKS := lock,design,bench
 
 # The patches apply, and the patched bench passes, under both ECO levels
 eco-bench: $(ECO_DESIGN)
-	$(foreach config,$(ECO_CONFIGS),$(SIGNOFF_TOOL) run $(config) --only lock,design,bench \
+	$(foreach config,$(ECO_CONFIGS),$(SIGNOFF_TOOL) run $(config) --only $(ECO_BENCH_CHECKS) \
 	    --out build/signoff/bench_$(basename $(notdir $(config))) &&) true
 
 # The revision-2 bench fails on the frozen RTL, on the clamp and ID cases
 ECO_FROZEN_SRC := build/eco1-frozen/src
 
 eco-bench-frozen:
-	python3 scripts/eco_copy.py --design design.json --patch eco/bench.patch --out $(ECO_FROZEN_SRC)
+	python3 scripts/eco_copy.py --design design.json $(addprefix --patch ,$(filter-out eco/rtl.patch,$(ECO_PATCHES))) \
+	    --out $(ECO_FROZEN_SRC)
 	$(call expect_failure,bench_frozen_rtl,\
-	    $(SIGNOFF_TOOL) run signoff/$(BASE)_eco1.toml --only lock,design,bench -D eco_src=$(ECO_FROZEN_SRC) \
+	    $(SIGNOFF_TOOL) run signoff/$(BASE)_eco1.toml --only $(ECO_BENCH_CHECKS) -D eco_src=$(ECO_FROZEN_SRC) \
 	    --out build/signoff/bench_frozen_rtl,\
-	    BENCH FAIL|SIGNOFF FAIL)
+	    run/test=lms_gaps: BENCH FAIL|ID in the first cycle after a register reset|SIGNOFF FAIL)
+	@grep -m1 'clamp burst:' build/signoff/bench_frozen_rtl/bench/run.test=lms_gaps.log \
+	    || { echo "test: bench_frozen_rtl fails, but not in the clamp burst"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # The fix on one outline: spare gates joined by query, the changed nets
