@@ -313,7 +313,7 @@ final-checks: $(FINAL_DEF) $(FINAL_NET) $(VIEWS_DIR)/$(DESIGN).lef
 	CHECK_STAGE=routed DEF_FILE=$(FINAL_DEF) $(if $(ECO_START),SPARES_USED=$(FINAL_DIR)/spares_used.txt) \
 	    $(VIEW_RUN) scripts/check_floorplan.tcl
 	python3 scripts/check_abstract.py --lef $(VIEWS_DIR)/$(DESIGN).lef --def $(FINAL_DEF)
-	$(MAKE) xcheck-netlist NETLIST=$(FINAL_NET)
+	$(MAKE) xcheck-netlist NETLIST=$(FINAL_NET) $(if $(ECO_START),XCHECK_ARGS=+revision=2)
 	$(MAKE) scan-sim NETLIST=$(FINAL_NET)
 	$(if $(ECO_START),$(MAKE) check-floorplan-eco-bad eco-equiv eco-equiv-bad)
 

@@ -15,7 +15,6 @@ module xcheck_tb;
     localparam realtime TEST_HALF     = 20.0;
 
     localparam int          LANES       = 10;
-    localparam logic [31:0] ID_VALUE    = {16'h4845, 8'(LANES), 8'h01};
     localparam int          SAMPLES     = 12;
     localparam int          ACK_TIMEOUT = 400;
     localparam int          ERROR_SHOWN = 10;
@@ -228,10 +227,16 @@ module xcheck_tb;
 
     logic [31:0] read_data;
 
+    // ID's low byte is the revision: +revision=2 for the metal-only fix
+    int          revision = 1;
+    logic [31:0] id_value;
+
     initial begin
         $timeformat(-9, 1, " ns", 0);
         void'($value$plusargs("shift_cycles=%d", shift_cycles));
         void'($value$plusargs("check_cycles=%d", check_cycles));
+        void'($value$plusargs("revision=%d", revision));
+        id_value = {16'h4845, 8'(LANES), 8'(revision)};
 
         // Everything unknown but the test controls, which are 0 in operation
         rst_n     = 'x;
@@ -279,8 +284,8 @@ module xcheck_tb;
 
         // Register reads and a write
         register_access(1'b0, 8'h00, 'x, read_data);
-        if (read_data !== ID_VALUE) begin
-            fail($sformatf("ID reads %h, expected %h", read_data, ID_VALUE));
+        if (read_data !== id_value) begin
+            fail($sformatf("ID reads %h, expected %h", read_data, id_value));
         end
         register_access(1'b0, 8'h03, 'x, read_data);
         register_access(1'b1, 8'h06, 32'd10, read_data);
