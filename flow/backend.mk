@@ -202,13 +202,15 @@ signoff-level: $(FINAL_DEF) $(FINAL_GDS) views
 	$(MAKE) final-checks
 
 # The two outlines side by side once the base is placed, since the narrow
-# one starts from the base's scan netlist, then the fix on each; two runs
-# at a time fit in memory. LEVEL on the command line picks one
+# one starts from the base's scan netlist, then the fix on each, whose
+# patched copy is synthesized first; two runs at a time fit in memory.
+# LEVEL on the command line picks one
 ifeq ($(origin LEVEL),command line)
 signoff: signoff-level
 else
 signoff:
 	$(MAKE) --no-print-directory LEVEL=$(BASE) place
+	$(MAKE) --no-print-directory eco-synth
 	$(MAKE) --no-print-directory -j 2 $(addprefix signoff-,$(LEVELS) $(ECO_LEVELS))
 	$(MAKE) --no-print-directory compare-pins PINS_STAGE=final
 	$(MAKE) --no-print-directory compare-pins PINS_STAGE=final $(foreach level,$(ECO_LEVELS),$(if $(findstring $(NARROW),$(level)),PINS_NARROW,PINS_BASE)=$(level))

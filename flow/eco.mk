@@ -114,6 +114,10 @@ $(FINAL_DB) $(FINAL_DEF) $(FINAL_NET) $(FINAL_SPEF) $(FINAL_SPARES) &: $(ECO_DIR
 
 final: $(FINAL_DB)
 
+# Sign-off reads the patched copy as the design and its synthesis as
+# files.synth
+signoff-level: $(ECO_DESIGN) $(ECO_SYNTH_NET)
+
 # The routed ECO netlist against the patched RTL, with the patched copy's
 # synthesis giving the register hints
 ECO_EQUIV_DIR := $(BUILD)/eco_equiv
