@@ -234,8 +234,28 @@ The chip must provide the following.
   that follows the four-phase handshake.
 * ``scan_mode`` and ``scan_en`` held at 0 in operation.
 
-9 Second outline
-================
+9 Revision 2
+============
+
+Revision 2 (plan, section 14) is a change of metal on the release 1.1
+layout of each outline. The chip receives, for each outline, the hand-off
+views of its ECO level: ``make views LEVEL=hawkmoth_ec_eco1`` in
+``build/hawkmoth_ec_eco1/views``, and ``LEVEL=hawkmoth_ec_narrow_eco1`` for
+the narrow one. They hold the same files as section 7. In the spares list
+the gates that the fix uses are marked ``revision 2`` and the rest
+``free``, and ``spares_left.rpt`` beside the final database counts the free
+gates by ninth of the core for the next fix.
+
+Only five masks differ from revision 1: Metal1, Via1, Metal2, Via2 and
+Metal3. Every base layer, the cells, fill and decap, and the wires and vias
+from Via3 upward are those of release 1.1, so the LEF abstract, the pins
+and the outline are unchanged. The netlist differs from revision 1 in
+connections alone, and the Liberty views in the timing of the changed
+paths. A host tells the revisions apart by the low byte of ``ID``: 0x01
+for revision 1 and 0x02 for revision 2.
+
+10 Second outline
+=================
 
 The second outline (``hawkmoth_ec_narrow``) gives up a full-height strip of
 187.2 um on the west side, which raises utilization over the L core from
@@ -247,7 +267,7 @@ lies 187.2 um east of the base's. Its west pins move in with the edge and
 keep their order and layers. Its port budgets, clocks, resets and scan are
 those of the base.
 
-10 Power and drop
+11 Power and drop
 =================
 
 The following table gives each outline's power on the bench's workload at
@@ -267,7 +287,7 @@ Static drop, worst rail    0.071% (0.85 mV)   0.054% (0.65 mV)
 The SRAMs' power comes from their Liberty, whose clock pin carries the
 energy of each read and write, at the access rates of the workload.
 
-11 Known limitations
+12 Known limitations
 ====================
 
 The block has the following limitations.

@@ -366,7 +366,8 @@ table.
 ======= ===================== ==== ========= ====================================
 Address Name                  Type Reset     Content
 ======= ===================== ==== ========= ====================================
-0x00    ID                    RO   see below {16'h4845, LANES[7:0], 8'h01}
+0x00    ID                    RO   see below {16'h4845, LANES[7:0], 8'h01};
+                                             8'h02 in revision 2 (section 8)
 0x01    CTRL                  RW   0         [0] ADAPT, [1] BYPASS
 0x02    CMD                   WO   none      [0] START, [1] LOAD, [2] SNAPSHOT,
                                              [3] ABORT; reads 0
@@ -517,3 +518,32 @@ After either reset ends, the block accepts a sample, a symbol or a register
 request in the first cycle after the synchronizer releases. The release
 takes two to three cycles of the reset's own clock from the rising edge of
 the reset.
+
+8 Revisions
+===========
+
+Revision 2 is a change of metal on revision 1's layout. It differs from
+revision 1 in the two points of the following table, and in nothing else
+that this document specifies.
+
+======== ============ ========================================================
+Revision ``ID``       LMS update from a clamped residual
+======== ============ ========================================================
+1        0x48450A01   Made as for any residual (section 5.3)
+2        0x48450A02   None: the ten taps of lane lambda(n) keep their values
+======== ============ ========================================================
+
+``ID`` reads {16'h4845, ``LANES``\ [7:0], 8'h02} in revision 2, so its low
+byte tells a host which revision it drives.
+
+In revision 2, residual n drives no tap update when sat10 clamps the I or
+the Q component of out(n), that is when rx(m) - est(m) lies outside -512
+to 511 for either component. A clamped residual carries the clamp's error
+rather than the echo's, and during a burst of strong interference updates
+from it would drive the taps away from the echo path. Such a sample still
+counts in lambda, so the next sample takes the next lane. A clamped sample
+with lambda(n) = 0 still copies ``STEP`` into the working step. The
+cancelled output, the latency of section 5.2 and the bound of 20 cycles on
+the last update are those of revision 1. Residuals that are not clamped
+update the taps exactly as section 5.3 specifies, with ``CTRL.ADAPT`` and
+``CTRL.BYPASS`` applied from a sample boundary as before.

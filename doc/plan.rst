@@ -946,3 +946,96 @@ At the first placement the design repair and the port buffers had already
 added 7,614 cells, from 38,637 at synthesis to 46,251 (runs 001 and 002),
 before any clock tree. The cells took 0.928 mm2, against the 0.80 mm2 that
 section 10.1 first assumed after the tree.
+
+14 Revision 2: metal-only fix 1
+===============================
+
+Revision 2 changes two points of the function (interface specification,
+section 8) by a change of metal on the final databases of release 1.1, in
+both outlines. The frozen RTL, bench and flow still build release 1.1. The
+change is kept as a patch of the RTL and a patch of the bench and its
+reference model (``eco/``), which make applies to a copy under ``build/``.
+
+14.1 Logic of the fix
+---------------------
+
+In the patched RTL the subtract stage gives the clamp of either component,
+and the LMS joins its inverse to the input of the adapt enable, which loads
+on the same sample step as the residual registers. No register is added.
+The resynthesized copy shows which nets of the release 1.1 netlist carry
+the terms that the fix needs:
+
+* The clamps of I and Q are the outputs of the two OR gates of the
+  saturation stage (``_51007_`` and ``_35789_``), which feed the residual
+  multiplexers.
+* The adapt enable's input is an OR-AND gate (``_58457_``), which sets the
+  enable on a sample step only when both its OR inputs are low. One of
+  them takes the clamp through a multiplexer, whose select is the NOR of
+  the two clamps, and whose other input is the group's tie high.
+* Address 0 is decoded once, into the AND-OR gate of ``ID`` bit 0
+  (``_30546_``) and into the other set bits of ``ID``. Bit 0's term goes
+  to a tie low. Bit 1 of the read data is the inverse of a NOR
+  (``_30634_``), one of whose inputs takes address 0 through a
+  multiplexer whose other input is a tie high.
+
+The synthesis names stand in both outlines, since the second outline
+reads the base's netlist. The fix needs three spare gates: a ``nor2`` and a
+``mux2`` of one group for the clamp, and a ``mux2`` of another for ``ID``.
+The equivalence check of the routed netlist against the patched RTL runs
+in the ECO stage, and sign-off proves the netlist against the patched
+copy's synthesis and its RTL.
+
+14.2 Spares and routing
+-----------------------
+
+The ECO script finds the spare gates by query: the free group nearest to
+the pins that its gates join, by the sum of the distances. Of the two
+inputs of the OR-AND gate, and the three of the NOR, it takes the first
+whose net is wired on Metal1 to Metal3 alone, because every changed net is
+routed again from the start on those layers. The spare pins were open when
+release 1.1 was routed, so its wiring runs over some of them. A group is
+taken only if each pin that the fix uses has a Metal2 track over it that is
+clear of other nets along the pin, because the router reaches a Metal1 pin
+through a Via1 on such a track and cannot move the held wiring.
+
+The fix removes no filler and runs no detailed placement or filler step,
+because the decap cells are fillers to those commands and cannot go back
+after routing. The router moves neighbouring wires and keeps the old guides
+when it routes on a routed database, so the changed nets are routed in a
+scratch session from the patched DEF. Every other net is held there as
+special wiring, shape by shape, with Metal3 as the top layer. Their wiring
+is then spliced into the patched DEF.
+
+The nets that the fix reroutes are counted in the following table. The
+bound on ``nets_rerouted`` in each ECO configuration is this count.
+
+===================================== ==== ===========================================
+Change                                Nets Nets
+===================================== ==== ===========================================
+Clamp into the adapt enable           7    Two clamps and the enable's old input, each
+                                           with a pin more or less; two new nets; the
+                                           group's tie high and tie low
+``ID`` bits 0 and 1                   5    Address 0 and the NOR's old input; one new
+                                           net; the group's tie high and tie low
+Total                                 12
+===================================== ==== ===========================================
+
+The fix changes five masks: Metal1, Via1, Metal2, Via2 and Metal3. The
+cells, fill and decap stay in their places, and the wires and vias from
+Via3 upward stay as release 1.1 has them.
+
+14.3 Timing of the new paths
+----------------------------
+
+The clamp arrives at the slow corner about 8.1 ns after the clock edge, and
+its residual registers have 1.4 ns of slack in release 1.1, so the clamp is
+among the latest signals of its cycle. The adapt enable's register stands
+near them, with 4.8 ns of slack on its own path. The fix adds a NOR and a
+multiplexer of drive strength 1 in one group, with the wires out to the
+group and back, and no buffer can be added. By section 10.6 that costs
+about 0.09 ns a gate and 2.65 ps/um of distance, 0.76 ns for a group at
+the 220 um reach, which leaves the path about 0.6 ns of slack. A
+``mux2_1`` is slower than the ``nand2_1`` of that estimate, so the path is
+read, not estimated: setup at the slow corner on the extracted ECO route,
+and hold at the fast corner. The address path of ``ID`` has several
+nanoseconds of slack.
