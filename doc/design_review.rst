@@ -172,7 +172,45 @@ R23  The trial route of the first placement       minor    Only the register por
      east of the delay line jammed.
 ==== ============================================ ======== ====================================== ==========================
 
-3 Coverage
+3 Cases of revision 2
+=====================
+
+The plan of revision 2, the metal-only fix (Plan 14), was worked through
+cases of the same kind before its scripts were written, and the first ECO
+trial showed one more (R29). They are listed in the following table in the
+same form.
+
+==== ============================================ ======== ====================================== ==========================
+Case Failing case                                 Severity Fix                                    Covered by
+==== ============================================ ======== ====================================== ==========================
+R24  The fix drives the adapt enable from a spare serious  The ECO writes the list of spares that check-floorplan of each
+     gate, so the floorplan check of the routed            it uses; the check counts those as     ECO level, and its bad
+     layout reports a spare output that drives a           logic, leaves them out of the reach    input (a used spare left
+     net and spare inputs off their ties, and the          figure and keeps the tie and           off the list)
+     ECO level fails its own checks.                       open-output tests for the rest.
+R25  Incremental routing with Metal2 to Metal5    serious  Changed nets routed in a scratch       Sign-off frozen (layers,
+     takes Metal4 or Metal5 for a 200 um net and           session from the DEF, every other net  base_layers) and slack of
+     moves neighbouring wires and clock trunks;            held as special wiring, Metal3 on top, each ECO level (run 010)
+     lowering the top layer on the routed                  wiring spliced into the patched DEF;
+     database stops at the old guides, so the              new paths read on the extracted ECO
+     global-route timing describes no real route.          route (Plan 14.2, 14.3).
+R26  The usual ECO round removes fillers first:   minor    No filler removal, detailed placement  Sign-off frozen
+     the 103,914 decap cells are fillers to that           or filler step in the ECO.             base_layers; decap count
+     command and cannot go back after routing.                                                    in the ECO stage's summary
+R27  A spare flop for the clamp never applies,    minor    No register: the inverted clamp joins  Sign-off equiv against the
+     since residual and adapt enable load                  the adapt enable's input.              resynthesized patched RTL,
+     together, and would give a reset that the                                                    and rtl
+     residual registers lack.
+R28  The ECO levels had no targets beyond the     minor    Goals on the frozen check's figures:   Sign-off goals of each ECO
+     outlines' limits.                                     cells added, removed, moved and        level
+                                                           resized all 0, and nets_rerouted at
+                                                           most the 12 that Plan 14.2 counts.
+R29  A spare pin under held Metal2 wiring cannot  minor    A group is taken only if each pin that Router violations of the
+     be reached: the first trial left one short            the fix uses has a clear Metal2 track  scratch session, stopped
+     at a ``mux2`` output under two Metal2 wires.          over it (Plan 14.2).                   at any
+==== ============================================ ======== ====================================== ==========================
+
+4 Coverage
 ==========
 
 Every serious case is covered by a bench run or a flow check. The assertion

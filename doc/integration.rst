@@ -292,9 +292,11 @@ energy of each read and write, at the access rates of the workload.
 
 The block has the following limitations.
 
-* Both outlines pass a whole sign-off (run 009 of the runs record). Four
-  mutants of the RTL survive the bench and are believed, not proven, to
-  change no observable output, and one more is caught only by a long run.
+* Four mutants of the RTL survive the bench. The equivalence check finds 2
+  and 23 unequal at SRAM pins, in timing and read data that the
+  specification leaves open, and gives no answer on 6 and 106, which a
+  reading of the RTL finds unobservable (run 010). Mutant 98 is caught by
+  revision 2's bench, and in release 1.1 only by a long run.
 * The block holds 38,726 cells at synthesis, against the first estimate of
   about 31,000. The plan is corrected to the synthesized count, and 10 lanes
   is the smallest value that the specification accepts.
@@ -310,7 +312,8 @@ The block has the following limitations.
 * Only static drop is checked. Current density is not judged, and the dip
   at a clock edge is an estimate. The narrow outline holds 3,426 pF of
   decap, 2.1% under the plan's 3,500 pF, for an estimated dip of 86 mV
-  against the 84 mV that the plan allows.
+  against the 84 mV that the plan allows. Revision 2 keeps it, because a
+  metal-only fix adds no cells.
 * The GDS holds no metal or active fill: its rows end in the kit's filler
   and decap cells, and the layers above them only hold the block's own
   wires and grid. The chip's fill step must cover the block's area, after
