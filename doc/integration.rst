@@ -238,8 +238,9 @@ The chip must provide the following.
 ============
 
 Revision 2 (plan, section 14) is a change of metal on the release 1.1
-layout of each outline. The chip receives, for each outline, the hand-off
-views of its ECO level: ``make views LEVEL=hawkmoth_ec_eco1`` in
+layout of each outline. The chip receives, for each outline, the final
+DEF and GDS of its ECO level (``build/hawkmoth_ec_eco1/final`` and
+``build/hawkmoth_ec_narrow_eco1/final``) and the hand-off views: ``make views LEVEL=hawkmoth_ec_eco1`` in
 ``build/hawkmoth_ec_eco1/views``, and ``LEVEL=hawkmoth_ec_narrow_eco1`` for
 the narrow one. They hold the same files as section 7. In the spares list
 the gates that the fix uses are marked ``revision 2`` and the rest

@@ -1039,3 +1039,12 @@ the 220 um reach, which leaves the path about 0.6 ns of slack. A
 read, not estimated: setup at the slow corner on the extracted ECO route,
 and hold at the fast corner. The address path of ``ID`` has several
 nanoseconds of slack.
+
+14.4 Hand-off
+-------------
+
+The chip receives for each outline the final DEF, GDS and views of its ECO
+level, which differ from release 1.1 in the five masks of section 14.2
+alone, so the chip's other masks, its abstract of the block and its pin
+plan stay as they are. A host tells the revisions apart by the low byte
+of ``ID``: 0x01 for revision 1 and 0x02 for revision 2.
