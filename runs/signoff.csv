@@ -15,6 +15,22 @@ hawkmoth_ec,setup_slack_ns,0.874611
 hawkmoth_ec,synth_cells,38726
 hawkmoth_ec,timed_endpoints,80198
 hawkmoth_ec,wire_length_um,3.52044e+06
+hawkmoth_ec_eco1,bench_cycles_per_sample,10
+hawkmoth_ec_eco1,bench_estimate_cycles,330414
+hawkmoth_ec_eco1,bench_latency_cycles,4
+hawkmoth_ec_eco1,cell_area_um2,977960
+hawkmoth_ec_eco1,core_area_um2,4.27026e+06
+hawkmoth_ec_eco1,die_area_um2,4.30992e+06
+hawkmoth_ec_eco1,excepted_endpoints,27662
+hawkmoth_ec_eco1,exceptions,8
+hawkmoth_ec_eco1,hold_slack_ns,0.097954
+hawkmoth_ec_eco1,max_delays_ns,8.695
+hawkmoth_ec_eco1,period_ns,8.695
+hawkmoth_ec_eco1,power_mw,45.4675
+hawkmoth_ec_eco1,setup_slack_ns,0.87461
+hawkmoth_ec_eco1,synth_cells,38701
+hawkmoth_ec_eco1,timed_endpoints,80198
+hawkmoth_ec_eco1,wire_length_um,3.52194e+06
 hawkmoth_ec_narrow,bench_cycles_per_sample,10
 hawkmoth_ec_narrow,bench_estimate_cycles,330414
 hawkmoth_ec_narrow,bench_latency_cycles,4
@@ -31,3 +47,19 @@ hawkmoth_ec_narrow,setup_slack_ns,0.868939
 hawkmoth_ec_narrow,synth_cells,38726
 hawkmoth_ec_narrow,timed_endpoints,80198
 hawkmoth_ec_narrow,wire_length_um,3.59357e+06
+hawkmoth_ec_narrow_eco1,bench_cycles_per_sample,10
+hawkmoth_ec_narrow_eco1,bench_estimate_cycles,330414
+hawkmoth_ec_narrow_eco1,bench_latency_cycles,4
+hawkmoth_ec_narrow_eco1,cell_area_um2,978138
+hawkmoth_ec_narrow_eco1,core_area_um2,3.96457e+06
+hawkmoth_ec_narrow_eco1,die_area_um2,4.00268e+06
+hawkmoth_ec_narrow_eco1,excepted_endpoints,27662
+hawkmoth_ec_narrow_eco1,exceptions,8
+hawkmoth_ec_narrow_eco1,hold_slack_ns,0.084589
+hawkmoth_ec_narrow_eco1,max_delays_ns,8.695
+hawkmoth_ec_narrow_eco1,period_ns,8.695
+hawkmoth_ec_narrow_eco1,power_mw,45.4861
+hawkmoth_ec_narrow_eco1,setup_slack_ns,0.696925
+hawkmoth_ec_narrow_eco1,synth_cells,38701
+hawkmoth_ec_narrow_eco1,timed_endpoints,80198
+hawkmoth_ec_narrow_eco1,wire_length_um,3.5956e+06
