@@ -10,7 +10,8 @@ are at the slow corner in ns (hold at the fast corner once the tree is
 built); a dash stands for a figure that the stage does not give. Area is
 the standard-cell area in mm2. Each run has a record beside this file.
 DRC counts the rules that fail in the run's decks: the density trial
-counts its 14 failed density rules in each outline.
+counts its 14 failed density rules in each outline. The first trial of
+the fix stopped in the router with one short (its record).
 
 ==== ========================== ======== ============ ======= ====== ====== ======== ===== ======= =====================
 Run  Stage reached              Commit   Cells        WNS     TNS    Hold   Overflow DRC   Area    Record
@@ -31,4 +32,9 @@ Run  Stage reached              Commit   Cells        WNS     TNS    Hold   Over
 009  Base, release run          d200f2e  48,912       +0.875  0      +0.098 0        0     0.98    009-spares-and-decap
 009  Narrow, release run        d200f2e  48,494       +0.869  0      +0.085 0        0     0.98    009-spares-and-decap
 009  Density rules, trial       d200f2e  -            -       -      -      -        14    -       009-spares-and-decap
+010  Base fix, first trial      none     -            -       -      -      -        -     -       010-metal-fix-1
+010  Base, record run           d471f5b  48,912       +0.875  0      +0.098 0        0     0.98    010-metal-fix-1
+010  Narrow, record run         d471f5b  48,494       +0.869  0      +0.085 0        0     0.98    010-metal-fix-1
+010  Base fix, record run       d471f5b  48,912       +0.875  0      +0.098 0        0     0.98    010-metal-fix-1
+010  Narrow fix, record run     d471f5b  48,494       +0.697  0      +0.085 0        0     0.98    010-metal-fix-1
 ==== ========================== ======== ============ ======= ====== ====== ======== ===== ======= =====================
