@@ -18,7 +18,9 @@ status 0 after 14,254 s (238 minutes), all four levels in SIGNOFF PASS,
 and wrote the figures that commit e3bc8c5 holds in ``runs/signoff.csv``.
 The project's own checks passed on each final layout, and so did the pin
 comparisons of the two outlines and of the two ECO levels. The two
-outlines of release 1.1 gave run 009's figures again.
+outlines of release 1.1 gave run 009's figures again. The run was not
+alone on the machine: the equivalence proofs of the surviving mutants
+ran beside its first 80 minutes, and one CI run beside 15 of them.
 
 Cause and method
 ----------------
