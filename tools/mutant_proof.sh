@@ -94,7 +94,15 @@ prove() {
     cp "$work/$golden/ref.v" "$work/$golden/ref.v.boxes" "$folder/in/"
     cp "$work/$candidate/synth/$TOP.v" "$folder/in/net.v"
     cp -r "$work/$candidate/synth/stages" "$folder/in/stages"
-    cat > "$folder/job.yaml" <<EOF
+    # The project's job for the layout netlist, with this run's budget and
+    # threads; the RTL copies have no scan, so nothing is held constant
+    sed -e "s|LIBERTY_FILES|${libraries%, }|" \
+        -e "s|^budget_wall_s: .*|budget_wall_s: $budget|" \
+        -e "s|^threads: .*|threads: $threads|" \
+        -e '/^constants: /d' \
+        "$(dirname "$0")/eqcheck/job.yaml" > "$folder/job.yaml"
+    echo "trace_vcd: 'difference.vcd'" >> "$folder/job.yaml"
+    grep -q "^budget_wall_s: $budget\$" "$folder/job.yaml" || { echo "mutant $number: job has no budget"; exit 5; }
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
   - ['in/net.v', 'in/ref.v.boxes']

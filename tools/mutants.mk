@@ -28,8 +28,11 @@ $(addprefix mutant-proof-,$(MUTANT_NUMBERS)): mutant-proof-%: tests/cases/mutant
 # Every mutant, one at a time
 # ----------------------------------------------------------------------------
 
+# Fails unless every mutant is proved equal, so a survivor never passes
 mutant-proofs:
-	@for number in $(MUTANT_NUMBERS); do \
-	    $(MAKE) --no-print-directory mutant-proof-$$number || true; \
+	@failed=0; \
+	for number in $(MUTANT_NUMBERS); do \
+	    $(MAKE) --no-print-directory mutant-proof-$$number || failed=$$((failed + 1)); \
 	done; \
-	grep -h '^mutant [0-9]*: ' $(addprefix $(MUTANT_DIR)/,$(addsuffix .log,$(MUTANT_NUMBERS)))
+	grep -h '^mutant [0-9]*: ' $(addprefix $(MUTANT_DIR)/,$(addsuffix .log,$(MUTANT_NUMBERS))); \
+	if [ $$failed -gt 0 ]; then echo "mutant proofs: $$failed of $(words $(MUTANT_NUMBERS)) not proved equal"; exit 1; fi
