@@ -376,9 +376,24 @@ What failed or went unchecked
   which an ``ADAPT`` write takes effect, which the specification leaves
   open. In ``pairing`` and after ``STEP`` 5 in ``settings`` little
   adaptation is left, because adaptation that clamps stops for good.
-* With ``+verilator+rand+reset+2`` an assertion of the RTL fires early in
-  ``lms_gaps``, with the frozen bench too. Sign-off does not start RTL
-  runs so, and this was not looked into further.
+* With ``+verilator+rand+reset+2`` (random start values) the two
+  update-bound assertions of ``ec_canceller`` fire at the first clock
+  edge in some starts. A look after this run found the cause in the
+  simulation's start, not in the design. The bench writes ``rst_n`` low
+  at time zero; where the simulator's random start value of the pin is
+  already low, no falling edge reaches the asynchronous reset of the core
+  reset synchronizer, so its output keeps its random start value until
+  the first clock edge. Where that value is high, the first edge clocks
+  the canceller from random register values, which the assertions read.
+  In silicon an asynchronous reset acts on its level. A trace in a
+  scratch copy of the RTL showed, at the first edge (4.348 ns), the pin
+  low, the synchronizer's output high and the bound counter at a random
+  value. With ``+verilator+seed+4`` and ``+verilator+seed+8`` all twelve
+  runs of the release 1.1 bench stop so (24 of 24), and ``lms_gaps`` of
+  revision 2's bench does too; with seeds 1, 2, 3, 5, 6, 7, 9, 10 and 11
+  all twelve runs of the release 1.1 bench pass (108 of 108). The bench
+  of release 1.1 is kept as it is; sign-off's runs do not use random
+  start values.
 * The reach of the spares is judged by the floorplan check's distance
   rule; the narrow outline's clamp path shows what that reach costs at
   one of the latest signals of its cycle.
