@@ -20,7 +20,9 @@ The project's own checks passed on each final layout, and so did the pin
 comparisons of the two outlines and of the two ECO levels. The two
 outlines of release 1.1 gave run 009's figures again. The run was not
 alone on the machine: the equivalence proofs of the surviving mutants
-ran beside its first 80 minutes, and one CI run beside 15 of them.
+ran beside its first 80 minutes, and one CI run beside 15 of them. The
+release runs of the four levels followed from commit e3bc8c5 (below),
+which is tag ``v1.2``.
 
 Cause and method
 ----------------
@@ -353,6 +355,49 @@ Verdicts
     N/A   record       16 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS hawkmoth_ec_narrow_eco1: 29 passed; not applicable: lock, rebuilt, levels, faults, record
 
+Release runs
+------------
+
+The release runs were made from a clean checkout of commit e3bc8c5,
+which holds this run's figures in ``runs/signoff.csv``, with an empty
+build folder. One ``make signoff SIGNOFF_ARGS=--release`` rebuilt the two
+outlines of release 1.1 from the frozen RTL, the patched copy and its
+synthesis, and the ECO stage on each outline, and ran ``signoff run
+--release`` on the four levels, two at a time with six jobs each, then
+the project's own checks on each layout and both pin comparisons. Nothing
+was paused or rerun by hand. It ended with exit status 0 after 7,673 s
+(128 minutes). Beside its first 15 minutes ran the single-thread
+simulations of the random-start look (below) and two builds of their
+bench. ``signoff/pending`` held the project's row ``decap_narrow`` at
+that commit; the release bars took it, as a row that names no check.
+
+::
+
+    SIGNOFF PASS hawkmoth_ec: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS hawkmoth_ec_narrow: 30 passed; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS hawkmoth_ec_eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS hawkmoth_ec_narrow_eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
+    PASS  record       18 of 18 items passed, 0 s        (each level)
+    PASS  frozen       14 of 14 items passed             (each ECO level)
+    PASS  goals        9 of 9 items passed, 0 s          (each ECO level)
+    FLOORPLAN CHECK PASS, ABSTRACT CHECK PASS, xcheck: PASS, scan: passed  (each level)
+    test: spares_used_short failed as it must          (each ECO level)
+    test: equiv_unpatched failed as it must            (each ECO level)
+    equiv: layout netlist equal to the RTL with scan_en 0  (each ECO level)
+    PIN COMPARE PASS                                   (both pairs)
+
+Every figure of the four reports equals this run's, to the last digit,
+but the bench's simulation time: setup +0.874611, +0.868939, +0.87461
+and +0.696925 ns (base, narrow, base fix, narrow fix), hold +0.097954,
++0.084583, +0.097954 and +0.084589 ns, power, static drop, cells, wire
+length, coverage, the mutant figures and the frozen figures. At this size the
+release bars leave out the kit's extra DRC rules (sign-off's note: "the
+kit's extra rules were not run: this is a release of over 10,000
+cells"); the record run above ran them on layouts with the same figures,
+and they passed. Neither run checked the kit's density rules (note:
+"density was not checked"). The RTL check left 17, 19, 17 and 19 of
+30,603 compare points to random cycles.
+
 What failed or went unchecked
 -----------------------------
 
@@ -399,5 +444,3 @@ What failed or went unchecked
   one of the latest signals of its cycle.
 * Drop is judged static only, and current density is not judged. The GDS
   of each ECO level holds no fill, as in release 1.1.
-* The release runs of the four levels are still to be made, from the
-  commit that holds this run's figures.

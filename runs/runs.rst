@@ -37,4 +37,8 @@ Run  Stage reached              Commit   Cells        WNS     TNS    Hold   Over
 010  Narrow, record run         d471f5b  48,494       +0.869  0      +0.085 0        0     0.98    010-metal-fix-1
 010  Base fix, record run       d471f5b  48,912       +0.875  0      +0.098 0        0     0.98    010-metal-fix-1
 010  Narrow fix, record run     d471f5b  48,494       +0.697  0      +0.085 0        0     0.98    010-metal-fix-1
+010  Base, release run          e3bc8c5  48,912       +0.875  0      +0.098 0        0     0.98    010-metal-fix-1
+010  Narrow, release run        e3bc8c5  48,494       +0.869  0      +0.085 0        0     0.98    010-metal-fix-1
+010  Base fix, release run      e3bc8c5  48,912       +0.875  0      +0.098 0        0     0.98    010-metal-fix-1
+010  Narrow fix, release run    e3bc8c5  48,494       +0.697  0      +0.085 0        0     0.98    010-metal-fix-1
 ==== ========================== ======== ============ ======= ====== ====== ======== ===== ======= =====================
