@@ -444,3 +444,11 @@ What failed or went unchecked
   one of the latest signals of its cycle.
 * Drop is judged static only, and current density is not judged. The GDS
   of each ECO level holds no fill, as in release 1.1.
+* The spare list (``final/spares.rpt`` and the views' copy) marks the
+  three gates that the fix uses, but lists the tie cells of
+  ``spare_034`` (base) and ``spare_025`` (narrow) as free, though the net
+  of each group's first tie low (``spare_034_const_lo0``,
+  ``spare_025_const_lo0``) now also holds ``ID`` bit 0's address term
+  low (``_30546_/C1``), as ``final/steps.rpt`` shows. A later fix that
+  rewires that tie's net would change ``ID``; read in the release runs'
+  reports, not yet mended.
