@@ -103,26 +103,7 @@ prove() {
         "$(dirname "$0")/eqcheck/job.yaml" > "$folder/job.yaml"
     echo "trace_vcd: 'difference.vcd'" >> "$folder/job.yaml"
     grep -q "^budget_wall_s: $budget\$" "$folder/job.yaml" || { echo "mutant $number: job has no budget"; exit 5; }
-input_paths:
-  - ['in/ref.v', 'in/ref.v.boxes']
-  - ['in/net.v', 'in/ref.v.boxes']
-verilog_design1_top: '$TOP'
-verilog_design2_top: '$TOP'
-liberty_files: [${libraries%, }]
-mode: replace
-golden_x: free
-coarse_cells: true
-clock: ['clk', 'reg_clk']
-control_rule: off
-reset: {rst_n: 0, reg_rst_n: 0}
-reset_cycles: 3
-hints: ['in/stages']
-report_json: 'report.json'
-log_file: 'eqcheck.log'
-trace_vcd: 'difference.vcd'
-budget_wall_s: $budget
-threads: $threads
-EOF
+    grep -q "^liberty_files: \['$SLOW_CELL_LIB'" "$folder/job.yaml" || { echo "mutant $number: job has no cell library"; exit 5; }
     status=0
     (cd "$folder" && eqcheck --config job.yaml > run.log 2>&1) || status=$?
     echo "mutant $number, golden $golden, candidate $candidate: eqcheck exit $status"
