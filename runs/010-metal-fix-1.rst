@@ -165,7 +165,7 @@ Mutant      Change                                       Outcome
 98          The capture's abort lost at the window       Caught: ``limits`` now ends with an
             search's ``square_valid``                    ABORT 11,037 cycles after the field, when
                                                          the search's last window sum is in
-                                                         flight, and fails with the mutant in
+                                                         flight; it fails on the mutant (below)
 2           ``fetch_margin >= 0`` read as ``>= 1``       Survives. Not equal: the delay line
                                                          SRAM's ``A_ADDR[0]`` differs. A memory
                                                          read of the window is served a cycle
