@@ -20,6 +20,12 @@ SYNTH_RUN      = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 # The summary line of a synthesis log: cells, registers, area and the clock
 SYNTH_SUMMARY  = grep -E 'FLOW-040'
 
+# The low-power netlist: the same synthesis with inferred clock gates, whose
+# summary also counts the gates and the bits behind them
+SYNTH_LP_SCRIPT  := tools/synth_lp.tcl
+SYNTH_LP_RUN      = $(SYNTH_TOOL) $(SYNTH_LP_SCRIPT)
+SYNTH_LP_SUMMARY  = grep -E 'FLOW-040|SEQ-011'
+
 # ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
@@ -34,7 +40,10 @@ VIEW_RUN       = QT_QPA_PLATFORM=offscreen $(VIEW_TOOL) -no_init -threads 2 -exi
 # ----------------------------------------------------------------------------
 
 EQUIV_RUN      = tools/eqcheck/run.sh
-EQUIV_FILES   := tools/eqcheck/run.sh tools/eqcheck/job.yaml
+EQUIV_FILES   := tools/eqcheck/run.sh tools/eqcheck/job.yaml tools/eqcheck/job_lp.yaml
+# The gated netlist's job reads the gates as enables, by the hints of its
+# synthesis
+EQUIV_LP_JOB  := tools/eqcheck/job_lp.yaml
 
 # Fingerprint of the tools, so that a new version reruns every stage
 TOOL_VERSIONS := $(shell $(SYNTH_TOOL) --version 2>&1 | head -1; $(PNR_TOOL) -version 2>&1 | head -1; $(EQUIV_TOOL) --version 2>&1 | head -1)

@@ -26,7 +26,7 @@ grep -q '^ *wire \[7:0\] scan_out;$' "$work"/in/net.v || { echo "EQUIV FAIL: sca
 
 cp -r "$STAGES" "$work"/in/stages
 libraries=$(for lib in $SLOW_CELL_LIB $SLOW_MACRO_LIBS; do printf "'%s', " "$lib"; done)
-sed "s|LIBERTY_FILES|${libraries%, }|" "$(dirname "$0")"/job.yaml > "$work"/job.yaml
+sed "s|LIBERTY_FILES|${libraries%, }|" "${EQUIV_JOB:-$(dirname "$0")/job.yaml}" > "$work"/job.yaml
 
 cd "$work"
 status=0
