@@ -145,12 +145,16 @@ doc-picture-eco: $(FINAL_DEF)
 	python3 scripts/eco_picture.py --def $(FINAL_DEF) --lef $(CELL_LEF) --nets $(FINAL_DIR)/changed_nets.txt \
 	    --spares $(FINAL_DIR)/spares_used.txt --out doc/$(LEVEL)_fix.png
 
-# The floorplan check of the fix, seen to fail when a used spare gate is
-# left off its list
+# The floorplan check of the fix, seen to fail when a used spare gate or a
+# tie that holds a logic pin is left off its list
 check-floorplan-eco-bad: $(FINAL_DEF)
 	$(call expect_failure,spares_used_short,\
 	    CHECK_STAGE=routed DEF_FILE=$(FINAL_DEF) SPARES_USED=$(FINAL_DIR)/spares_used.txt \
 	    DAMAGE=tests/cases/spares_used_short.tcl $(VIEW_RUN) scripts/check_floorplan.tcl,\
 	    drives eco_|is not on a tie of its group|FLOORPLAN CHECK FAIL)
+	$(call expect_failure,spares_tie_listed_free,\
+	    CHECK_STAGE=routed DEF_FILE=$(FINAL_DEF) SPARES_USED=$(FINAL_DIR)/spares_used.txt \
+	    DAMAGE=tests/cases/spares_tie_listed_free.tcl $(VIEW_RUN) scripts/check_floorplan.tcl,\
+	    _tie_lo0 is listed as free but its net spare_|reaches logic pin _30546_/C1|FLOORPLAN CHECK FAIL)
 
 endif

@@ -591,6 +591,23 @@ passed "scan: [llength $lengths] chains of [join $lengths {, }] flops, [dict siz
 
 # Each group sits at the middle of its cells. Its inputs hang on its own
 # ties, its outputs are open, and only its flop's clock joins the design.
+# A spare whose net reaches the logic must be on the list of used spares,
+# or a later fix could take it as free.
+proc logic_pins {net spare} {
+    set pins {}
+    if {$net eq "NULL"} { return $pins }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {$inst eq $spare} continue
+        if {[string match spare_* [$inst getName]] && $inst ni $::used_spares} continue
+        lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
 set groups {}
 foreach inst $spares {
     if {![regexp {^(spare_\d+)_} [$inst getName] -> group]} {
@@ -610,6 +627,12 @@ foreach inst $spares {
                 if {$net eq "NULL" || ![string match ${group}_const_* [$net getName]]} { fault "spare tie [$inst getName] drives no constant of its group" }
             } elseif {$net ne "NULL"} {
                 fault "spare output [$inst getName]/$pin drives [$net getName]"
+            }
+            set reached [logic_pins $net $inst]
+            if {[llength $reached] == 1} {
+                fault "spare [$inst getName] is listed as free but its net [$net getName] reaches logic pin [lindex $reached 0]"
+            } elseif {[llength $reached] > 1} {
+                fault "spare [$inst getName] is listed as free but its net [$net getName] reaches logic pins [join $reached {, }]"
             }
         } elseif {$pin eq "CLK"} {
             if {[clock_port $inst] ne "clk"} { fault "spare flop [$inst getName] is clocked from [clock_port $inst], not clk" }

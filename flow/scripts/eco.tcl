@@ -329,6 +329,22 @@ foreach name [dict keys $changed_nets] {
     [$block findNet $name] setDoNotTouch 0
 }
 
+# A tie whose net now reaches a pin of the logic or of a used gate is
+# listed as used, since a later fix must neither rewire nor remove it
+foreach tie [$block getInsts] {
+    if {![string match spare_*_tie_* [$tie getName]]} continue
+    foreach output [$tie getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        foreach load [[$output getNet] getITerms] {
+            set name [[$load getInst] getName]
+            if {$name eq [$tie getName]} continue
+            if {![string match spare_* $name] || [dict exists $spares_used $name]} {
+                dict set spares_used [$tie getName] [[$tie getMaster] getName]
+            }
+        }
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Wires of the changed nets
 # ----------------------------------------------------------------------------
@@ -373,5 +389,6 @@ puts $file [format "%-28s %-28s    %s" pin before after]
 puts $file [join $eco_steps \n]
 close $file
 
-puts [format "eco: %d spare gates used in %s and %s, %d nets changed" \
-    [dict size $spares_used] $clamp_group $id_group [dict size $changed_nets]]
+set used_ties [llength [lsearch -all [dict keys $spares_used] *_tie_*]]
+puts [format "eco: %d spare gates and %d ties used in %s and %s, %d nets changed" \
+    [expr {[dict size $spares_used] - $used_ties}] $used_ties $clamp_group $id_group [dict size $changed_nets]]

@@ -35,6 +35,22 @@ set changed_nets [read_list $::env(ECO_NETS)]
 # Spare cells and decap
 # ----------------------------------------------------------------------------
 
+# Pins of the logic and of used gates on the net of a tie
+proc tie_loads {tie} {
+    set loads {}
+    foreach output [$tie getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        foreach load [[$output getNet] getITerms] {
+            set name [[$load getInst] getName]
+            if {$name eq [$tie getName]} continue
+            if {![string match spare_* $name] || $name in $::spares_used} {
+                lappend loads $name/[[$load getMTerm] getName]
+            }
+        }
+    }
+    return [lsort $loads]
+}
+
 # Every spare with its use, and the free gates by region for the next fix
 set core [$block getCoreArea]
 set region_width  [expr {([$core xMax] - [$core xMin]) / 3.0}]
@@ -53,6 +69,13 @@ foreach entry [lsort -index 0 $spares] {
     lassign [$inst getLocation] x y
     set master [[$inst getMaster] getName]
     set use [expr {$name in $spares_used ? "revision 2" : "free"}]
+    if {[string match *_tie_* $name]} {
+        set loads [tie_loads $inst]
+        if {[llength $loads] && $use eq "free"} {
+            stop_flow "eco_finish: tie $name reaches [join $loads {, }] but is not on the list of used spares"
+        }
+        if {[llength $loads]} { set use "revision 2, tie of [join $loads {, }]" }
+    }
     puts $report [format "%-24s %-18s %10.2f %10.2f %6s %s" $name $master \
         [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$inst getOrient] $use]
     if {[string match *_tie_* $name]} continue
@@ -135,16 +158,19 @@ foreach corner {slow fast} {
         [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
 }
 lappend summary "final: $violations router violations, $antennas antenna violations"
+set used_gates [lsearch -all -inline -not $spares_used *_tie_*]
+set used_ties  [lsearch -all -inline $spares_used *_tie_*]
 lappend summary [format "final: %d spare gates, %d of them used, %d decap cells of %.0f pF" \
-    $spare_count [llength [lsearch -all -inline -not $spares_used *_tie_*]] $decap_count $decap_pf]
+    $spare_count [llength $used_gates] $decap_count $decap_pf]
+lappend summary [format "final: %d spare ties used: %s" [llength $used_ties] [join $used_ties {, }]]
 
 # Setup at the slow corner and hold at the fast one through every pin of
-# the used spares, on the extracted wires
+# the used spare gates, on the extracted wires
 set report [open $build_dir/eco_paths.rpt w]
 puts $report [format "%-24s %-46s %9s %9s" pin endpoint setup_slow hold_fast]
 set worst_setup 1e9
 set worst_hold  1e9
-foreach name $spares_used {
+foreach name $used_gates {
     foreach iterm [[$block findInst $name] getITerms] {
         if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
         set pin [get_pins $name/[[$iterm getMTerm] getName]]
@@ -162,7 +188,7 @@ foreach name $spares_used {
     }
 }
 close $report
-foreach name $spares_used {
+foreach name $used_gates {
     foreach iterm [[$block findInst $name] getITerms] {
         if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
         report_checks -through [get_pins $name/[[$iterm getMTerm] getName]] \
