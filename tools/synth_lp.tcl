@@ -8,8 +8,6 @@ set rtl_files  $::env(RTL_FILES)
 set sdc_file   $::env(SDC_FILE)
 set cell_lib   $::env(SLOW_CELL_LIB)
 set macro_libs $::env(SLOW_MACRO_LIBS)
-set min_bits   $::env(GATE_MIN_BITS)
-set max_bits   $::env(GATE_MAX_BITS)
 
 # ----------------------------------------------------------------------------
 # Libraries
@@ -51,25 +49,7 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-# Registers that keep a free-running clock: the port registers, whose clock
-# must arrive near the mean for the port budgets, the synchronizers and reset
-# synchronizers, and both sides of the register crossing
-set_clock_gating -cells sg13g2_slgcp_1 -min_bits $min_bits -max_bits $max_bits -except {
-    u_canceller.u_rx_in.port_*
-    u_canceller.u_tx_in.port_*
-    u_canceller.u_subtract.out_*
-    u_reg_port.reg_ack
-    u_reg_port.reg_rdata*
-    u_reg_port.req_level
-    u_reg_port.held_*
-    u_reg_port.u_reset_sync.*
-    u_reg_port.u_ack_sync.*
-    u_csr.ack_*
-    u_csr.u_req_sync.*
-    u_csr.u_reg_reset_sync.*
-    u_csr.u_core_reset_sync.*
-    u_core_reset.*
-}
+source [file join [file dirname [info script]] gating.tcl]
 
 read_rtl -top $top {*}$rtl_files
 

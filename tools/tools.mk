@@ -23,6 +23,7 @@ SYNTH_SUMMARY  = grep -E 'FLOW-040'
 # The low-power netlist: the same synthesis with inferred clock gates, whose
 # summary also counts the gates and the bits behind them
 SYNTH_LP_SCRIPT  := tools/synth_lp.tcl
+SYNTH_LP_GATING  := tools/gating.tcl
 SYNTH_LP_RUN      = $(SYNTH_TOOL) $(SYNTH_LP_SCRIPT)
 SYNTH_LP_SUMMARY  = grep -E 'FLOW-040|SEQ-011'
 

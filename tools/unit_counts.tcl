@@ -20,6 +20,12 @@ set_register_policy keep
 set_keep_registers
 set_keep_hierarchy -all -across
 
+# The low-power netlist's count gates its registers as its synthesis does
+if {[info exists ::env(GATE_MIN_BITS)]} {
+    unset_dont_use sg13g2_slgcp_1
+    source [file join [file dirname [info script]] gating.tcl]
+}
+
 read_rtl -top $::env(TOP) {*}$::env(RTL_FILES)
 set ::MODE func
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
