@@ -44,7 +44,7 @@ export LAYOUT_SETTINGS := $(SETTINGS)
 
 .PHONY: all synth counts floorplan place early equiv check-floorplan congestion picture doc-picture-placed \
         decap-capacitance decap-capacitance-bad \
-        bench function ci ci-flow test-checks test-flow-checks check-floorplan-bad clean FORCE \
+        bench function ci ci-flow ci-lp test-checks test-flow-checks check-floorplan-bad clean FORCE \
         compare-pins compare-pins-bad
 .DELETE_ON_ERROR:
 
@@ -98,25 +98,32 @@ $(COUNT_DIR)/unit_counts.rst: $(COUNT_DIR)/inputs.sha
 
 counts: $(COUNT_DIR)/unit_counts.rst
 
+# Revision 2's low-power netlist, synthesized with clock gating
+include flow/lp.mk
+
 # ----------------------------------------------------------------------------
 # Floorplan: outline, macros, pins, scan flops, power grid
 # ----------------------------------------------------------------------------
 
 # The base starts from synthesis; the narrow outline from the base's netlist
 # as its chains were stitched, which the base's placement writes
-BASE_SCAN_NET := build/$(BASE)/place/$(DESIGN)_scan.v
+# The low-power levels do the same from the gated netlist
+SCAN_LEVEL    := $(if $(filter %_lp,$(LEVEL)),$(BASE)_lp,$(BASE))
+BASE_SCAN_NET := build/$(SCAN_LEVEL)/place/$(DESIGN)_scan.v
 ifeq ($(LEVEL),$(BASE))
 FLOOR_NET  := $(SYNTH_NET)
+else ifeq ($(LEVEL),$(BASE)_lp)
+FLOOR_NET  := $(LP_SYNTH_NET)
 else
 FLOOR_NET  := $(BASE_SCAN_NET)
 
 $(BASE_SCAN_NET): FORCE
-	$(MAKE) --no-print-directory LEVEL=$(BASE) place
+	$(MAKE) --no-print-directory LEVEL=$(SCAN_LEVEL) place
 endif
 
 FLOOR_DIR  := $(BUILD)/floorplan
 FLOOR_DB   := $(FLOOR_DIR)/$(DESIGN).odb
-LAYOUT_IN  := $(SDC) $(sort flow/settings/$(BASE).tcl $(SETTINGS)) $(SCRIPTS)/setup.tcl $(SCRIPTS)/checks.tcl
+LAYOUT_IN  := $(SDC) $(sort flow/settings/$(BASE).tcl $(if $(filter $(NARROW)_lp,$(LEVEL)),flow/settings/$(NARROW).tcl) $(SETTINGS)) $(SCRIPTS)/setup.tcl $(SCRIPTS)/checks.tcl
 FLOOR_IN   := $(FLOOR_NET) $(LAYOUT_IN) $(SCRIPTS)/floorplan.tcl $(SCRIPTS)/macros.tcl \
               $(SCRIPTS)/pins.tcl $(SCRIPTS)/scan_swap.tcl $(SCRIPTS)/power_grid.tcl
 
@@ -144,7 +151,7 @@ PLACE_IN   := $(FLOOR_DB) $(LAYOUT_IN) $(SCRIPTS)/place.tcl $(SCRIPTS)/port_regi
 $(PLACE_DIR)/inputs.sha: $(FLOOR_DB) FORCE
 	$(call stamp,$(PLACE_IN),$(PNR_RUN) $(TOOL_VERSIONS))
 
-PLACE_OUT  := $(PLACE_DB) $(PLACE_DEF) $(PLACE_NET) $(if $(filter $(BASE),$(LEVEL)),$(PLACE_DIR)/$(DESIGN)_scan.v)
+PLACE_OUT  := $(PLACE_DB) $(PLACE_DEF) $(PLACE_NET) $(if $(filter $(BASE) $(BASE)_lp,$(LEVEL)),$(PLACE_DIR)/$(DESIGN)_scan.v)
 
 $(PLACE_OUT) &: $(PLACE_DIR)/inputs.sha
 	BUILD_DIR=$(PLACE_DIR) FLOORPLAN_DB=$(FLOOR_DB) $(PNR_RUN) $(SCRIPTS)/place.tcl > $(PLACE_DIR)/place.log 2>&1 \
@@ -170,12 +177,24 @@ early: $(PLACE_DEF)
 
 EQUIV_DIR  := $(BUILD)/equiv
 
+# The gated netlist is proved against its patched copy, by the hints of its
+# synthesis, which read the gates as enables
+ifeq ($(LEVEL),$(BASE)_lp)
+EQUIV_RTL    := $(LP_RTL)
+EQUIV_HINTS  := $(LP_SYNTH_DIR)/hints
+EQUIV_SETUP  := EQUIV_JOB=$(EQUIV_LP_JOB)
+else
+EQUIV_RTL    := $(RTL)
+EQUIV_HINTS  := $(SYNTH_DIR)/stages
+EQUIV_SETUP  :=
+endif
+
 $(EQUIV_DIR)/inputs.sha: $(PLACE_NET) FORCE
-	$(call stamp,$(RTL) $(PLACE_NET) $(EQUIV_FILES) tools/tools.mk,$(TOOL_VERSIONS))
+	$(call stamp,$(EQUIV_RTL) $(PLACE_NET) $(EQUIV_FILES) tools/tools.mk,$(TOOL_VERSIONS))
 
 $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha
 	@rm -f $@
-	EQUIV_DIR=$(EQUIV_DIR) NETLIST=$(PLACE_NET) STAGES=$(SYNTH_DIR)/stages RTL_FILES="$(RTL)" $(EQUIV_RUN)
+	EQUIV_DIR=$(EQUIV_DIR) NETLIST=$(PLACE_NET) STAGES=$(EQUIV_HINTS) RTL_FILES="$(EQUIV_RTL)" $(EQUIV_SETUP) $(EQUIV_RUN)
 	@touch $@
 
 equiv: $(EQUIV_DIR)/passed
@@ -242,7 +261,14 @@ ci-flow: place equiv early check-floorplan check-floorplan-bad decap-capacitance
 	$(MAKE) --no-print-directory LEVEL=$(NARROW) place early check-floorplan
 	$(MAKE) --no-print-directory compare-pins compare-pins-bad
 
-ci: function eco-bench eco-bench-frozen ci-flow
+# The low-power netlist: gated synthesis, placement, its proof with the
+# gates read as enables, the early checks and the gates' scan hookup, and
+# the locked bench on the power patch
+ci-lp:
+	$(MAKE) --no-print-directory LEVEL=$(BASE)_lp place equiv early check-floorplan check-floorplan-gate-bad
+	$(SIGNOFF_TOOL) run signoff/$(BASE)_lp.toml --only lock,design,bench --out build/signoff/bench_lp
+
+ci: function eco-bench eco-bench-frozen ci-flow ci-lp
 
 # ----------------------------------------------------------------------------
 # Bad inputs
@@ -279,7 +305,8 @@ test-flow-checks: $(SYNTH_NET)
 PINS_STAGE  ?= place
 PINS_BASE   ?= $(BASE)
 PINS_NARROW ?= $(NARROW)
-PINS_DEFS   := --base build/$(PINS_BASE)/$(PINS_STAGE)/$(DESIGN).def --narrow build/$(PINS_NARROW)/$(PINS_STAGE)/$(DESIGN).def
+PINS_DEFS   := --base build/$(PINS_BASE)/$(PINS_STAGE)/$(DESIGN).def --narrow build/$(PINS_NARROW)/$(PINS_STAGE)/$(DESIGN).def \
+               $(if $(PINS_SAME),--same-outline)
 
 compare-pins:
 	python3 scripts/compare_pins.py $(PINS_DEFS)
@@ -313,7 +340,7 @@ final-checks: $(FINAL_DEF) $(FINAL_NET) $(VIEWS_DIR)/$(DESIGN).lef
 	CHECK_STAGE=routed DEF_FILE=$(FINAL_DEF) $(if $(ECO_START),SPARES_USED=$(FINAL_DIR)/spares_used.txt) \
 	    $(VIEW_RUN) scripts/check_floorplan.tcl
 	python3 scripts/check_abstract.py --lef $(VIEWS_DIR)/$(DESIGN).lef --def $(FINAL_DEF)
-	$(MAKE) xcheck-netlist NETLIST=$(FINAL_NET) $(if $(ECO_START),XCHECK_ARGS=+revision=2)
+	$(MAKE) xcheck-netlist NETLIST=$(FINAL_NET) $(if $(ECO_START)$(filter %_lp,$(LEVEL)),XCHECK_ARGS=+revision=2)
 	$(MAKE) scan-sim NETLIST=$(FINAL_NET)
 	$(if $(ECO_START),$(MAKE) check-floorplan-eco-bad eco-equiv eco-equiv-bad)
 

@@ -10,7 +10,7 @@ BACKEND_RUN      = $(PNR_TOOL) -no_init -threads $(BACKEND_THREADS) -exit
 BACKEND_FAILS   := 'FLOW FAIL|ERROR|Error'
 
 .PHONY: cts route final gds views abstract-bad pictures signoff signoff-level signoff-background timing \
-        $(addprefix signoff-,$(LEVELS) $(ECO_LEVELS))
+        released-netlists $(addprefix signoff-,$(LEVELS) $(ECO_LEVELS) $(LP_LEVELS))
 
 # Final files of a level, made by the stages below or, for a metal-only
 # fix, by the ECO stages in eco.mk
@@ -201,22 +201,40 @@ signoff-level: $(FINAL_DEF) $(FINAL_GDS) views
 	$(SIGNOFF_TOOL) run $(SIGNOFF) --out $(SIGNOFF_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	$(MAKE) final-checks
 
-# The two outlines side by side once the base is placed, since the narrow
-# one starts from the base's scan netlist, then the fix on each, whose
-# patched copy is synthesized first; two runs at a time fit in memory.
-# LEVEL on the command line picks one
+# Every level, two runs at a time, which fit in memory. Each base is placed
+# first, since its narrow outline starts from the base's scan netlist, and
+# the patched copies are synthesized first. SIGNOFF_LEVELS picks some of
+# them; LEVEL on the command line picks one
+SIGNOFF_LEVELS ?= $(LEVELS) $(ECO_LEVELS) $(LP_LEVELS)
+LP_SIGNED      := $(filter $(LP_LEVELS),$(SIGNOFF_LEVELS))
+
 ifeq ($(origin LEVEL),command line)
 signoff: signoff-level
 else
 signoff:
+	$(MAKE) --no-print-directory released-netlists
 	$(MAKE) --no-print-directory LEVEL=$(BASE) place
+	$(if $(LP_SIGNED),$(MAKE) --no-print-directory LEVEL=$(BASE)_lp place)
 	$(MAKE) --no-print-directory eco-synth
-	$(MAKE) --no-print-directory -j 2 $(addprefix signoff-,$(LEVELS) $(ECO_LEVELS))
+	$(MAKE) --no-print-directory -j 2 $(addprefix signoff-,$(SIGNOFF_LEVELS))
 	$(MAKE) --no-print-directory compare-pins PINS_STAGE=final
 	$(MAKE) --no-print-directory compare-pins PINS_STAGE=final $(foreach level,$(ECO_LEVELS),$(if $(findstring $(NARROW),$(level)),PINS_NARROW,PINS_BASE)=$(level))
+	$(if $(LP_SIGNED),$(MAKE) --no-print-directory compare-pins PINS_STAGE=final PINS_BASE=$(BASE) PINS_NARROW=$(BASE)_lp PINS_SAME=1)
+	$(if $(LP_SIGNED),$(MAKE) --no-print-directory compare-pins PINS_STAGE=final PINS_BASE=$(NARROW) PINS_NARROW=$(NARROW)_lp PINS_SAME=1)
+	$(MAKE) --no-print-directory released-netlists
 endif
 
-$(addprefix signoff-,$(LEVELS) $(ECO_LEVELS)): signoff-%:
+# The released levels' synthesized netlists, byte for byte as release 1.2's
+# release runs built them (sha256sum); the narrow outlines read the base's
+RELEASED_NETLISTS := \
+    210bd4da80cb7cde1f51829f6df94aafbfd7cb76c20cce922efc194dafd3d389 build/$(BASE)/synth/$(DESIGN).v \
+    639ab717e61eebe0be921665b21cb673160693166e30ea2aac7af259cd58d7c7 build/eco1/synth/$(DESIGN).v
+
+released-netlists:
+	$(MAKE) --no-print-directory synth eco-synth
+	@printf '%s  %s\n' $(RELEASED_NETLISTS) | sha256sum --check --strict
+
+$(addprefix signoff-,$(LEVELS) $(ECO_LEVELS) $(LP_LEVELS)): signoff-%:
 	@mkdir -p build/signoff
 	$(MAKE) --no-print-directory LEVEL=$* signoff-level > build/signoff/$*.make.log 2>&1 \
 	    || { tail -30 build/signoff/$*.make.log; exit 1; }

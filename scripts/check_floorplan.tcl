@@ -11,7 +11,11 @@ source $::env(LAYOUT_SETTINGS)
 
 set target_aspect        1.6
 set target_notch         {0.30 0.40}
-set target_utilization   [dict get {hawkmoth_ec 51.0 hawkmoth_ec_narrow 55.5 hawkmoth_ec_eco1 51.0 hawkmoth_ec_narrow_eco1 55.5} $design_level]
+set target_utilization   [dict get {hawkmoth_ec 51.0 hawkmoth_ec_narrow 55.5 hawkmoth_ec_eco1 51.0 hawkmoth_ec_narrow_eco1 55.5
+                                    hawkmoth_ec_lp 51.0 hawkmoth_ec_narrow_lp 55.5} $design_level]
+# The low-power levels keep release 1.1's outlines for a smaller netlist, so
+# their utilization is reported and not held
+set utilization_held     [expr {![string match *_lp $design_level]}]
 set target_west_strip    0.114
 set target_chains        8
 set target_core_chains   7
@@ -194,7 +198,9 @@ puts [format "check: utilization %.2f%% placed, %.2f%% after %.0f%% growth, agai
 if {$strip_width > 0} {
     puts [format "check: second outline %.2f%%; %.0f um wide fits %.1f%%" $narrow_pct $fitted_width $target_utilization]
 }
-if {abs($projected_pct - $target_utilization) > $window} {
+if {!$utilization_held} {
+    puts [format "check: utilization %.2f%% reported only, in the outline sized for %.1f%%" $projected_pct $target_utilization]
+} elseif {abs($projected_pct - $target_utilization) > $window} {
     fault [format "utilization after growth %.1f%% lies outside %.1f%% +- %.1f" $projected_pct $target_utilization $window]
 }
 
@@ -584,6 +590,20 @@ if {[llength $core_lengths] == $target_core_chains} {
     if {$spread > 0.02 * [tcl::mathfunc::max {*}$core_lengths]} { fault "clk chains differ in length by $spread flops" }
 }
 passed "scan: [llength $lengths] chains of [join $lengths {, }] flops, [dict size $on_chain] of [llength $scan_flops] scan flops"
+
+# Every clock gate opens in shift, or the flops behind it miss edges
+set clock_gates 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    incr clock_gates
+    set net [[$inst findITerm SCE] getNet]
+    if {$net eq "NULL"} {
+        fault "clock gate [$inst getName] has no test enable"
+    } elseif {[driving_port $net] ne "scan_en"} {
+        fault "clock gate [$inst getName] has its test enable on net [$net getName], not scan_en"
+    }
+}
+passed "clock gates: $clock_gates, each with its test enable on scan_en"
 
 # ----------------------------------------------------------------------------
 # Spare groups

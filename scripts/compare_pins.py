@@ -66,6 +66,8 @@ def main():
     parser.add_argument("--base", required=True)
     parser.add_argument("--narrow", required=True)
     parser.add_argument("--damage", help="pin moves applied to the narrow outline, to see the check fail")
+    parser.add_argument("--same-outline", action="store_true",
+                        help="both layouts share one outline, so every pin keeps its place, the west ones too")
     args = parser.parse_args()
 
     base_corners, base_pins = read_def(args.base)
@@ -82,7 +84,9 @@ def main():
     cut = round(base_box[2] - narrow_box[2], 3)
     if narrow_box[0] != 0.0 or base_box[0] != 0.0:
         faults.append("an outline does not start at the origin")
-    if cut <= 0.0:
+    if args.same_outline and cut != 0.0:
+        faults.append(f"the outlines differ in width by {cut} um")
+    if not args.same_outline and cut <= 0.0:
         faults.append(f"the narrow outline is not narrower ({cut} um)")
 
     # Die corners east of the cut keep their chip positions
@@ -109,7 +113,8 @@ def main():
                 faults.append(f"{name} left the west edge ({narrow_x:.3f}, {narrow_y:.3f})")
             if narrow_layer != base_layer:
                 faults.append(f"{name} moved from {base_layer} to {narrow_layer}")
-            continue
+            if not args.same_outline:
+                continue
         if narrow_layer != base_layer:
             faults.append(f"{name} on the {edge} moved from {base_layer} to {narrow_layer}")
         if abs(narrow_x + cut - base_x) > 0.0005 or abs(narrow_y - base_y) > 0.0005:

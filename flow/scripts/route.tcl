@@ -102,16 +102,6 @@ proc critical_density {label windows} {
 # belongs to the chip
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Capacity kept back on each layer. Metal2 is cut hardest because crowding it
-# slows the detailed router most. Metal2 at 0.65 and Metal4 at 0.15 left
-# single edges one track over at the corners of the symbol delay line and the
-# tap master
-set route_adjustments {
-    Metal2  0.60
-    Metal3  0.50
-    Metal4  0.10
-    Metal5  0.15
-}
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -46,3 +46,36 @@ if {$plain} {
     stop_flow "$plain flops are left without scan"
 }
 puts "scan: $swapped flops swapped for scan flops"
+
+# Synthesis ties the test enable of the gates that it infers, so shift
+# would miss the flops behind them
+set gates 0
+set joined 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    incr gates
+    set test_enable [$inst findITerm SCE]
+    set tie_net [$test_enable getNet]
+    if {$tie_net eq $scan_enable_net} continue
+    $test_enable disconnect
+    $test_enable connect $scan_enable_net
+    incr joined
+    if {$tie_net eq "NULL"} continue
+    set loads 0
+    set ties {}
+    foreach iterm [$tie_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend ties [$iterm getInst]
+        } else {
+            incr loads
+        }
+    }
+    if {$loads == 0 && [llength [$tie_net getBTerms]] == 0} {
+        foreach tie $ties {
+            if {![string match sg13g2_tie* [[$tie getMaster] getName]]} { stop_flow "gate [$inst getName]: test enable driven by [$tie getName]" }
+            odb::dbInst_destroy $tie
+        }
+        odb::dbNet_destroy $tie_net
+    }
+}
+puts "scan: $gates clock gates, $joined test enables joined to scan_en"

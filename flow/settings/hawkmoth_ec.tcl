@@ -258,6 +258,17 @@ set decap_path_halo 5.0
 
 set signal_layers     Metal2-Metal5
 set clock_layers      Metal2-Metal5
+
+# Capacity kept back on each layer. Metal2 is cut hardest because crowding it
+# slows the detailed router most. Metal2 at 0.65 and Metal4 at 0.15 left
+# single edges one track over at the corners of the symbol delay line and the
+# tap master
+set route_adjustments {
+    Metal2  0.60
+    Metal3  0.50
+    Metal4  0.10
+    Metal5  0.15
+}
 set top_signal_layer  Metal5
 set top_supply_layer  TopMetal1
 set layer_adjustments {Metal2 0.40 Metal3 0.35 Metal4 0.30 Metal5 0.30}
