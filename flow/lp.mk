@@ -98,3 +98,34 @@ check-floorplan-gate-bad: $(PLACE_DEF)
 	$(call expect_failure,gate_test_enable_moved,\
 	    DEF_FILE=$(PLACE_DEF) DAMAGE=tests/cases/gate_test_enable_moved.tcl $(VIEW_RUN) scripts/check_floorplan.tcl,\
 	    has its test enable on net gate_test_enable_tied$(comma) not scan_en|FLOORPLAN CHECK FAIL)
+
+# ----------------------------------------------------------------------------
+# Power analysis of a signed-off level
+# ----------------------------------------------------------------------------
+
+# Workload power by group, unit and load enable, from the level's sign-off
+# folder; the heaviest cycle's charge of the low-power base beside release
+# 1.2's base fix. Both read what sign-off's power check left.
+POWER_DIR     := build/power
+TYPICAL_LIB   := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+power_inputs   = build/signoff/$(1)/layout/final.v build/signoff/$(1)/power/instances.tsv \
+                 build/signoff/$(1)/activity/activity.tcl build/signoff/$(1)/report.json
+
+.PHONY: power-breakdown heavy-cycle
+
+power-breakdown:
+	@mkdir -p $(POWER_DIR)
+	python3 scripts/power_breakdown.py --netlist build/signoff/$(LEVEL)/layout/final.v \
+	    --instances build/signoff/$(LEVEL)/power/instances.tsv --activity build/signoff/$(LEVEL)/activity/activity.tcl \
+	    --report build/signoff/$(LEVEL)/report.json --liberty $(TYPICAL_LIB) --timer $(VIEW_TOOL) \
+	    --timer-liberty $(TYPICAL_LIB) $(wildcard build/signoff/$(LEVEL)/power/macro*.lib) \
+	    --odb build/signoff/$(LEVEL)/layout/final.odb --spef build/signoff/$(LEVEL)/parasitics/typ_1p20V_25C.spef \
+	    --sdc build/signoff/$(LEVEL)/power/mode.sdc --name $(LEVEL) --run "sign-off of $(LEVEL)" \
+	    --out $(POWER_DIR)/$(LEVEL).rst
+
+heavy-cycle:
+	@mkdir -p $(POWER_DIR)
+	python3 scripts/heavy_cycle.py --liberty $(TYPICAL_LIB) \
+	    --level $(BASE)_lp $(call power_inputs,$(BASE)_lp) \
+	    --level $(BASE)_eco1 $(call power_inputs,$(BASE)_eco1) \
+	    --out $(POWER_DIR)/heavy_cycle.rst
