@@ -205,10 +205,13 @@ puts "TIMER DONE"
 
 
 def measure_clock_pins(args, out_dir):
-    slews_path = os.path.join(out_dir, "clock_slews.tsv")
-    log_path = os.path.join(out_dir, "clock_nets.log")
+    # The timer's results are kept beside the tables of each level, so that
+    # one level never reads another's
+    stem = os.path.splitext(os.path.basename(args.out))[0]
+    slews_path = os.path.join(out_dir, f"{stem}.clock_slews.tsv")
+    log_path = os.path.join(out_dir, f"{stem}.clock_nets.log")
     if args.remeasure or not (os.path.exists(slews_path) and os.path.exists(log_path)):
-        script = os.path.join(out_dir, "clock_pins.tcl")
+        script = os.path.join(out_dir, f"{stem}.clock_pins.tcl")
         with open(script, "w") as handle:
             handle.write(TIMER_SCRIPT.format(libs=" ".join(args.timer_liberty), odb=args.odb, spef=args.spef,
                                              sdc=args.sdc, slews=slews_path))
