@@ -210,7 +210,56 @@ R29  A spare pin under held Metal2 wiring cannot  minor    A group is taken only
      at a ``mux2`` output under two Metal2 wires.          over it (Plan 14.2).                   at any
 ==== ============================================ ======== ====================================== ==========================
 
-4 Coverage
+4 Cases of the low-power netlist
+================================
+
+The plan of the low-power netlist (Plan 15) was worked through cases of
+the same kind before its scripts were written, and its first synthesis
+and layouts showed three more (R35 to R37). They are listed in the
+following table in the same form.
+
+==== ============================================ ======== ====================================== ==========================
+Case Failing case                                 Severity Fix                                    Covered by
+==== ============================================ ======== ====================================== ==========================
+R30  Gating two thirds of the ungated flops at    serious  The workload power of release 1.2      Breakdown in run 011;
+     one edge in ten overstated the saving:                split by group and unit first; the     sign-off power and goal
+     about 2,370 flops load every cycle with no            gated bits counted from the netlist's  of both levels
+     enable, and the estimator is busy for most            hold forms (2.5 mW, estimate); the
+     of the workload, so gating alone gives                power patch on the tap-write bus
+     about 2.5 mW of the 4.6 mW needed.                    added (Plan 15.1, 15.2, 15.4).
+R31  The smaller netlist falls outside the        serious  The outline is kept and the cells are  check-floorplan of both
+     floorplan check's utilization windows,                not padded; the check holds outline,   levels; pin comparison
+     which also have no entry for the new                  macros, pins and grid and reports the  with release 1.1
+     levels.                                               utilization (Plan 15.5).
+R32  Synthesis ties the inferred gates' test      serious  The scan step joins every clock gate's Scan shift through every
+     enable, so shift would miss the flops                 test enable, found by cell, to         chain of both levels;
+     behind them and corrupt every chain                   ``scan_en``; the floorplan check fails check-floorplan-gate-bad
+     through them.                                         on a gate whose test enable is         (one gate's test enable
+                                                           elsewhere (Plan 15.3).                 tied low)
+R33  Decap cut to the average charge at 40.9 mW   serious  Decap is not reduced: 3,500 pF in the  Decap of both levels in
+     leaves the cycle in which the per-sample              base, every free row in the second     run 011; heaviest-cycle
+     gates open short.                                     outline; the heaviest cycle's charge   estimate (Plan 15.6)
+                                                           estimated from the workload's
+                                                           activity (Plan 15.6).
+R34  Downsizing to a small margin would remove    minor    No downsizing below 0.77 ns of slow    Sign-off slack of both
+     the slack on which the spare reach rests.             setup slack; power recovery at a       levels (run 011)
+                                                           0.85 ns margin made no move, so none
+                                                           is done (Plan 15.5).
+R35  With the whole SDC, synthesis gated 41 of    serious  Synthesis reads a copy of the SDC      Gate count in the
+     some 1,300 enable bits: the reset inputs'             without those three lines; layout and  synthesis log (1,304 bits
+     maximum delay and ``scan_mode``'s arrival             sign-off read the whole file (Plan     behind 186 gates);
+     from ``reg_clk`` put every enable of a                15.3).                                 equivalence of the placed
+     reset-cleared register on an excepted                                                        netlist
+     path through the reset bypass.
+R36  The gated base's first global route left     minor    Metal2 keeps back 0.55 of its tracks   First global route of
+     one edge one track over.                              in this level (Plan 15.5).             ``hawkmoth_ec_lp``
+R37  The gated netlist in the second outline      minor    Global placement density 0.50 in this  First global route of
+     left three edges one track over at the                level (Plan 15.5).                     ``hawkmoth_ec_narrow_lp``
+     tap master's pins with each of five layer
+     adjustments.
+==== ============================================ ======== ====================================== ==========================
+
+5 Coverage
 ==========
 
 Every serious case is covered by a bench run or a flow check. The assertion

@@ -243,9 +243,12 @@ DEF and GDS of its ECO level (``build/hawkmoth_ec_eco1/final`` and
 ``build/hawkmoth_ec_narrow_eco1/final``) and the hand-off views: ``make views LEVEL=hawkmoth_ec_eco1`` in
 ``build/hawkmoth_ec_eco1/views``, and ``LEVEL=hawkmoth_ec_narrow_eco1`` for
 the narrow one. They hold the same files as section 7. In the spares list
-the gates that the fix uses are marked ``revision 2`` and the rest
-``free``, and ``spares_left.rpt`` beside the final database counts the free
-gates by ninth of the core for the next fix.
+the gates that the fix uses are marked ``revision 2``, and so is every tie
+whose net reaches the logic or a used gate, with the pin that it holds
+(for example ``revision 2, tie of _30546_/C1``); the rest are ``free``.
+The spare lists of release 1.2 showed these ties as free, and were
+corrected after its release runs. ``spares_left.rpt`` beside the final
+database counts the free gates by ninth of the core for the next fix.
 
 Only five masks differ from revision 1: Metal1, Via1, Metal2, Via2 and
 Metal3. Every base layer, the cells, fill and decap, and the wires and vias

@@ -1048,3 +1048,212 @@ level, which differ from release 1.1 in the five masks of section 14.2
 alone, so the chip's other masks, its abstract of the block and its pin
 plan stay as they are. A host tells the revisions apart by the low byte
 of ``ID``: 0x01 for revision 1 and 0x02 for revision 2.
+
+15 Low-power netlist of revision 2
+==================================
+
+The next stepping of the chip is made on every layer, so the block can
+take a new netlist. It keeps revision 2's function, registers and ``ID``
+exactly, and draws at least 10% less power on the workload at the typical
+corner than release 1.2 (45.5 mW), that is at most 40.9 mW in each
+outline. Every other target stands. Release 1.1 and revision 2 stay as
+they are, and their synthesized netlists stay identical byte for byte
+(``make released-netlists``, run by ``make signoff``).
+
+============================ =============================================== ====================================
+Level                        Netlist                                         Outline, pins, grid, limits
+============================ =============================================== ====================================
+``hawkmoth_ec_lp``           revision 2's patched copy with the power patch  those of ``hawkmoth_ec``
+                             (``power/rtl.patch``), synthesized with clock
+                             gating
+``hawkmoth_ec_narrow_lp``    the scan netlist of ``hawkmoth_ec_lp``          those of ``hawkmoth_ec_narrow``
+============================ =============================================== ====================================
+
+15.1 Where the power goes
+-------------------------
+
+Release 1.2's workload power in the base outline was split by group and by
+unit from the sign-off power run of its release runs (instance power of
+the routed netlist with the extracted parasitics and the workload's
+activity at the typical corner), with ``scripts/power_breakdown.py``. The
+groups are given in the following table.
+
+================================= ======== ======
+Group                             mW       Share
+================================= ======== ======
+Clock tree buffers, clock nets     9.25    20.3%
+Clock gates (101, from the RTL)    0.18     0.4%
+Registers                         27.69    60.9%
+Combinational logic                4.69    10.3%
+SRAMs                              3.57     7.9%
+Leakage                            0.09     0.2%
+Total                             45.47
+================================= ======== ======
+
+Of the registers' 27.19 mW of internal power, an estimated 11.0 mW is
+taken at the clock pins with the data held, and 16.2 mW moves with the
+data. The largest single item is the 4,800 tap flops of the lanes. Their
+gates open a tap word at about 0.08 MHz, yet they take 5.7 mW, because
+their data pins all hang on the 48-bit tap-write bus, which loaded a new
+update in every cycle and toggled each pin at about 21 MHz. The units are
+given in the following table (the clock column attributes each leaf
+buffer to the flops that it drives, and is an estimate).
+
+============================ ======= ========= ============= ======= ======= ======
+Unit                         Clock   Registers Combinational SRAMs   Total   Flops
+============================ ======= ========= ============= ======= ======= ======
+Lanes (10)                   2.03    8.80      2.61          0       13.44   5,380
+Capture                      0.96    2.03      0.12          3.07     6.18     444
+Profile                      1.40    2.89      0.02          0.33     4.64     646
+Window search                1.09    3.06      0.01          0        4.16     640
+Correlator                   0.79    2.23      0.62          0        3.63     456
+Sum tree                     0.90    2.56      0.12          0        3.58     505
+LMS                          0.33    1.07      0.90          0        2.30     180
+Registers (csr)              0.57    1.57      0.06          0        2.20     320
+Tap master                   0.45    1.05      0.00          0.04     1.53     216
+Others                       0.87    2.54      0.24          0.14     3.79   1,003
+============================ ======= ========= ============= ======= ======= ======
+
+15.2 Levers and the goal
+------------------------
+
+The goal needs 4.6 mW. Each lever was estimated from the breakdown before
+any layout:
+
+* Clock gating. 1,255 flops load through a hold form whose select is a
+  load enable, with a mean duty of 0.087 on the workload. Gates in front
+  of them would save about 2.5 mW of clock-pin power (estimate, less the
+  gates' own clock energy), which is not enough alone. Groups of one to
+  three bits add 0.02 mW for 40 more gates, and a minimum of eight bits
+  loses 0.18 mW, so the minimum is four bits.
+* A power patch of the RTL. The tap-write bus is read only in the cycle
+  that writes a tap, so loading it only then takes most of the taps' 5.7
+  mW of data-pin power (estimate). The LMS gains are read only by the
+  update that follows them, and load only while updating.
+* The clock tree, which the gates shorten behind them, and downsizing. No
+  saving was counted for either, and neither is needed.
+
+The gating and the patch together were estimated at 6 to 8 mW, so the
+netlist uses both, and no cell is downsized for power (section 15.5).
+
+15.3 Clock gating
+-----------------
+
+Synthesis infers a gate ``sg13g2_slgcp_1`` for each enable that at least
+four register bits share, with at most eight bits behind one gate, which
+is the fanout limit of the kit's cells, so that a gate drives its flops
+without a tree. The cell stays barred in the released levels' synthesis.
+The port registers next to the pins, the synchronizers and reset
+synchronizers, and both sides of the register crossing
+(``u_reg_port.held_*``, ``u_csr.ack_*``) are not gated. Every gate's
+enable comes from registers of its own clock.
+
+Synthesis keeps the multiplexer of an enable that lies on a path with a
+timing exception, and it reads the ``scan_mode`` bypass of the reset
+synchronizers as logic. The reset inputs' one-period maximum delay and
+``scan_mode``'s arrival from ``reg_clk`` would place every enable that a
+reset-cleared register drives on such a path, and only 41 bits got gates.
+Synthesis therefore reads a copy of the constraints without those three
+lines, in which the reset inputs are timed as inputs of ``clk`` with the
+same one-period budget. Layout and sign-off read the whole file. The
+netlist holds 186 inferred gates for 1,304 bits, beside the 101 gates of
+the RTL.
+
+Synthesis ties the inferred gates' test enable to a constant. The scan
+step of the layout finds every clock gate by its cell and joins its test
+enable to ``scan_en``, so that shift clocks every flop, and the floorplan
+check fails on a gate whose test enable is elsewhere.
+
+15.4 Power patch
+----------------
+
+The patch (``power/rtl.patch``) is applied after ``eco/rtl.patch`` to the
+same copy and gives two registers of the LMS an enable:
+
+* ``update_data`` loads only when ``read_write`` is set, the cycle whose
+  tap write it carries on the next edge.
+* ``gain_i`` and ``gain_q`` load only while ``updating``, the cycle before
+  the update that reads them.
+
+Both registers are read only in the cycle after their enable, so every
+output keeps its value in every cycle. The locked bench passes on the
+patched copy, and the equivalence proof of the gated netlist is made
+against it.
+
+15.5 Layout
+-----------
+
+Each level is a drop-in for its release 1.1 outline: the outline, macro
+places, supply grid, pin places, layers and order, and the spare-group
+rule are those of ``hawkmoth_ec`` and ``hawkmoth_ec_narrow``, and the pins
+are compared with them. The netlist is smaller by the hold multiplexers
+that the gates replace, so the utilization falls below the 51% and 55.5%
+that sized these outlines. The outline is the chip's and the cells are not
+padded, so the floorplan check reports the utilization of these levels
+and does not hold it.
+
+Two settings differ from the outlines of release 1.1. In the base outline
+the first global route left one edge one track over near (1325, 1188) um,
+and Metal2 keeps back 0.55 of its tracks instead of 0.60. In the second
+outline the lane taps at the tap master's pins left three edges one track
+over with each of five layer adjustments, and global placement targets a
+density of 0.50 instead of 0.55.
+
+The tree is built through the gates, each gate placed with its flops, and
+timing is repaired as before, hold included. Cells are downsized only by
+that repair. Power recovery with a setup margin of 0.85 ns at the tree
+stage was tried, and took back every move, so no level downsizes for
+power, and no path loses setup slack to it. A later metal-only fix on this
+netlist keeps the reach of section 10.6 on every path whose slack is at
+least 0.77 ns.
+
+15.6 Decoupling
+---------------
+
+Gating lowers the average charge of a cycle but not the charge of the
+cycle in which the per-sample gates open, and the power patch moves the
+tap-write bus's switching into the cycle that writes a tap. The decap is
+therefore not reduced: the base keeps 3,500 pF, and the second outline
+fills every free row, which gives 3,424 pF.
+
+The heaviest cycle of a sample period was estimated from the workload's
+activity in the sign-off power runs (``make heavy-cycle``). Each level's
+power is split into what is spent in every cycle and what each clock gate
+lets through when it opens, whose energy per opening is its power over
+its opening rate. The heaviest cycle holds the first part, one cycle of
+``reg_clk``, every gate that opens about once a sample or more, one tap
+word (the LMS writes at most one a cycle), the tap-write bus into every
+tap, and, as a bound, every rarely opening gate at once. The figures in
+the following table are estimates at the typical corner, with the dip
+taken as Q / (C + 0.41 nF) as in section 11.1.
+
+========================== ========== ========== ============== ==============
+Cycle                      Release    Low power  Dip, 3,500 pF  Dip, 3,424 pF
+                           1.2 (nC)   (nC)       (low power)    (low power)
+========================== ========== ========== ============== ==============
+Average                    0.330      0.246      63 mV          64 mV
+Heaviest                   0.352      0.404      103 mV         105 mV
+Heaviest, rare gates apart 0.352      0.348      89 mV          91 mV
+========================== ========== ========== ============== ==============
+
+By the same estimate release 1.2's heaviest cycle already dipped 90 mV
+against the 84 mV allowed, since section 11.1 sized the decap from the
+average charge. The low-power netlist's heaviest cycle is about that of
+release 1.2 once the rarely opening gates are taken apart, and 15% above
+it if they all open together, which the estimate does not rule out.
+Meeting 84 mV in that cycle would take about 4.4 nF, more than the
+second outline's free rows hold. The shortfall is listed as an open item,
+and the dip is an estimate, since no dynamic drop analysis is made.
+
+15.7 Checks
+-----------
+
+The bench is locked for this netlist, so the workload that gives the
+activity is the one that release 1.2 was measured on. Every sign-off check
+applies to both levels as to their outlines, with a goal of at most
+40.9 mW on ``power_mw``, and the second level keeps its outline's frozen
+relation to its base (logic and ports of the base's scan netlist). The
+project's own checks run on the same layouts: the floorplan check with
+the clock gates' test enables, the abstract, the reset X check on the
+gated netlist with revision 2's ``ID``, and scan shift through every
+chain. Sign-off's gating checks time every gate's enable at each corner.
