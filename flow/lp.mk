@@ -129,3 +129,17 @@ heavy-cycle:
 	    --level $(BASE)_lp $(call power_inputs,$(BASE)_lp) \
 	    --level $(BASE)_eco1 $(call power_inputs,$(BASE)_eco1) \
 	    --out $(POWER_DIR)/heavy_cycle.rst
+
+# Worst enable slack of the clock gates, from the level's sign-off folder:
+# setup at the slow corner and hold at the fast one, one session each
+SLOW_GATE_LIBS := $(CELL_LIB) $(MACRO_LIBS)
+FAST_GATE_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                  $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
+
+.PHONY: gate-slack
+
+gate-slack:
+	SIGNOFF_DIR=build/signoff/$(LEVEL) GATE_CORNER=slow_1p08V_125C GATE_LIBS="$(SLOW_GATE_LIBS)" \
+	    $(VIEW_RUN) scripts/gate_slack.tcl | grep '^gate_slack:'
+	SIGNOFF_DIR=build/signoff/$(LEVEL) GATE_CORNER=fast_1p32V_m40C GATE_LIBS="$(FAST_GATE_LIBS)" \
+	    $(VIEW_RUN) scripts/gate_slack.tcl | grep '^gate_slack:'

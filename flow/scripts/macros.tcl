@@ -105,6 +105,10 @@ foreach inst [placed_macros] {
     [add_blockage {*}$soft] setSoft
 }
 
+# A level may also close the ends of each narrow gap out to the halos,
+# where two rows of it could take a repair buffer but never a spare group
+set gap_reach [expr {[info exists close_gap_ends] && $close_gap_ends ? $macro_halo : 0.0}]
+
 set macros [placed_macros]
 foreach a $macros {
     foreach b $macros {
@@ -119,14 +123,16 @@ foreach a $macros {
             set gap_west [expr {min($ax1, $bx1)}]
             set gap_east [expr {max($ax0, $bx0)}]
             if {$gap_east > $gap_west && $gap_east - $gap_west < $sliver} {
-                add_blockage $gap_west $y_low $gap_east $y_high
+                add_blockage $gap_west [expr {max($y_low - $gap_reach, 0.0)}] \
+                    $gap_east [expr {min($y_high + $gap_reach, $box_height)}]
             }
         }
         if {$x_high > $x_low} {
             set gap_south [expr {min($ay1, $by1)}]
             set gap_north [expr {max($ay0, $by0)}]
             if {$gap_north > $gap_south && $gap_north - $gap_south < $sliver} {
-                add_blockage $x_low $gap_south $x_high $gap_north
+                add_blockage [expr {max($x_low - $gap_reach, 0.0)}] $gap_south \
+                    [expr {min($x_high + $gap_reach, $box_width)}] $gap_north
             }
         }
     }

@@ -7,10 +7,18 @@ source [file join [file dirname [info script]] hawkmoth_ec_narrow.tcl]
 set design_level hawkmoth_ec_narrow_lp
 
 # ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# A repair buffer of this level stood in the 20 um gap between two
+# north-row macros, above their bodies, 366 um from any spare group
+set close_gap_ends 1
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 
 # At 0.55 the lane taps at the tap master's pins left three edges of the
-# first global route one track over, whatever the layer adjustments; at
-# 0.50 the cells spread and the route has no overflow
+# first global route one track over, with each of five layer adjustments
+# tried; at 0.50 the cells spread and the route has no overflow
 set place_density 0.50
