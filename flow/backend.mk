@@ -217,8 +217,11 @@ signoff:
 	$(if $(LP_SIGNED),$(MAKE) --no-print-directory LEVEL=$(BASE)_lp place)
 	$(MAKE) --no-print-directory eco-synth
 	$(MAKE) --no-print-directory -j 2 $(addprefix signoff-,$(SIGNOFF_LEVELS))
-	$(MAKE) --no-print-directory compare-pins PINS_STAGE=final
-	$(MAKE) --no-print-directory compare-pins PINS_STAGE=final $(foreach level,$(ECO_LEVELS),$(if $(findstring $(NARROW),$(level)),PINS_NARROW,PINS_BASE)=$(level))
+	$(if $(filter $(LEVELS),$(SIGNOFF_LEVELS)),$(MAKE) --no-print-directory compare-pins PINS_STAGE=final)
+	$(if $(filter $(ECO_LEVELS),$(SIGNOFF_LEVELS)),$(MAKE) --no-print-directory compare-pins PINS_STAGE=final \
+	    $(foreach level,$(ECO_LEVELS),$(if $(findstring $(NARROW),$(level)),PINS_NARROW,PINS_BASE)=$(level)))
+	$(if $(LP_SIGNED),$(MAKE) --no-print-directory LEVEL=$(BASE) final)
+	$(if $(LP_SIGNED),$(MAKE) --no-print-directory LEVEL=$(NARROW) final)
 	$(if $(LP_SIGNED),$(MAKE) --no-print-directory compare-pins PINS_STAGE=final PINS_BASE=$(BASE) PINS_NARROW=$(BASE)_lp PINS_SAME=1)
 	$(if $(LP_SIGNED),$(MAKE) --no-print-directory compare-pins PINS_STAGE=final PINS_BASE=$(NARROW) PINS_NARROW=$(NARROW)_lp PINS_SAME=1)
 	$(MAKE) --no-print-directory released-netlists
