@@ -31,6 +31,22 @@ hawkmoth_ec_eco1,setup_slack_ns,0.87461
 hawkmoth_ec_eco1,synth_cells,38701
 hawkmoth_ec_eco1,timed_endpoints,80198
 hawkmoth_ec_eco1,wire_length_um,3.52194e+06
+hawkmoth_ec_lp,bench_cycles_per_sample,10
+hawkmoth_ec_lp,bench_estimate_cycles,330414
+hawkmoth_ec_lp,bench_latency_cycles,4
+hawkmoth_ec_lp,cell_area_um2,967414
+hawkmoth_ec_lp,core_area_um2,4.27026e+06
+hawkmoth_ec_lp,die_area_um2,4.30992e+06
+hawkmoth_ec_lp,excepted_endpoints,27662
+hawkmoth_ec_lp,exceptions,8
+hawkmoth_ec_lp,hold_slack_ns,0.080098
+hawkmoth_ec_lp,max_delays_ns,8.695
+hawkmoth_ec_lp,period_ns,8.695
+hawkmoth_ec_lp,power_mw,33.8029
+hawkmoth_ec_lp,setup_slack_ns,0.953372
+hawkmoth_ec_lp,synth_cells,36537
+hawkmoth_ec_lp,timed_endpoints,80738
+hawkmoth_ec_lp,wire_length_um,3.5897e+06
 hawkmoth_ec_narrow,bench_cycles_per_sample,10
 hawkmoth_ec_narrow,bench_estimate_cycles,330414
 hawkmoth_ec_narrow,bench_latency_cycles,4
@@ -63,3 +79,19 @@ hawkmoth_ec_narrow_eco1,setup_slack_ns,0.696925
 hawkmoth_ec_narrow_eco1,synth_cells,38701
 hawkmoth_ec_narrow_eco1,timed_endpoints,80198
 hawkmoth_ec_narrow_eco1,wire_length_um,3.5956e+06
+hawkmoth_ec_narrow_lp,bench_cycles_per_sample,10
+hawkmoth_ec_narrow_lp,bench_estimate_cycles,330414
+hawkmoth_ec_narrow_lp,bench_latency_cycles,4
+hawkmoth_ec_narrow_lp,cell_area_um2,970639
+hawkmoth_ec_narrow_lp,core_area_um2,3.96457e+06
+hawkmoth_ec_narrow_lp,die_area_um2,4.00268e+06
+hawkmoth_ec_narrow_lp,excepted_endpoints,27662
+hawkmoth_ec_narrow_lp,exceptions,8
+hawkmoth_ec_narrow_lp,hold_slack_ns,0.077443
+hawkmoth_ec_narrow_lp,max_delays_ns,8.695
+hawkmoth_ec_narrow_lp,period_ns,8.695
+hawkmoth_ec_narrow_lp,power_mw,34.3314
+hawkmoth_ec_narrow_lp,setup_slack_ns,0.77573
+hawkmoth_ec_narrow_lp,synth_cells,36537
+hawkmoth_ec_narrow_lp,timed_endpoints,80738
+hawkmoth_ec_narrow_lp,wire_length_um,3.9172e+06
