@@ -343,3 +343,46 @@ The block has the following limitations.
   layers. The trial was sign-off's drc check alone on each outline, from
   a configuration that includes the outline's own and adds
   ``[decks] density = true`` and ``extra_rules = false``.
+
+13 Low-power netlist
+====================
+
+The low-power netlist of revision 2 (plan, section 15) is for the chip's
+next stepping, which is made on every layer. For each outline the chip
+receives a drop-in layout with the same outline, pins, pin layers and
+order, macro places and supply grid as release 1.1, so its abstract of
+the block and its pin plan stay as they are: ``build/hawkmoth_ec_lp`` for
+the base outline and ``build/hawkmoth_ec_narrow_lp`` for the second, with
+their hand-off views (``make views LEVEL=hawkmoth_ec_lp``, and
+``LEVEL=hawkmoth_ec_narrow_lp``). The views hold the same files as section
+7. The function, the registers and ``ID`` (0x02 in the low byte) are
+those of revision 2, and the port budgets, clocks, resets and scan are
+those of sections 4 to 6.
+
+The netlist holds 287 clock gates (``sg13g2_slgcp_1``): 186 inferred by
+synthesis and 101 of the RTL. Every gate's test enable is on ``scan_en``,
+so shift clocks every flop through the same eight chains, and a gate's
+enable comes from registers of its own clock. The port registers, the
+synchronizers and both sides of the register crossing are not gated, so
+the port budgets rest on the same clock arrival as before.
+
+The power figures of the two levels on the workload are given in the
+following table, at the typical corner with their parasitics, from run
+011.
+
+========================== ====================== ==========================
+Figure                     ``hawkmoth_ec_lp``     ``hawkmoth_ec_narrow_lp``
+========================== ====================== ==========================
+Power (mW)                 33.80                  34.33
+SRAMs' share (mW)          3.57                   3.57
+Static drop, worst rail    0.054% (0.64 mV)       0.061% (0.73 mV)
+Decap                      3,500 pF               3,452 pF
+========================== ====================== ==========================
+
+The figure rests on the activity of the bench's workload (test
+``workload``): a received stream and its transmit symbols over two fields,
+with the estimator capturing and correlating for most of it and the LMS
+adapting. A workload with less idle time in the estimator, or more tap
+writes, draws more. The charge of the heaviest cycle of a sample period is
+estimated at 0.35 to 0.40 nC, against 0.25 nC on average, which the
+chip's supply network should allow for (plan, section 15.6).

@@ -1214,7 +1214,7 @@ Gating lowers the average charge of a cycle but not the charge of the
 cycle in which the per-sample gates open, and the power patch moves the
 tap-write bus's switching into the cycle that writes a tap. The decap is
 therefore not reduced: the base keeps 3,500 pF, and the second outline
-fills every free row, which gives 3,424 pF.
+fills every free row, which gives 3,452 pF.
 
 The heaviest cycle of a sample period was estimated from the workload's
 activity in the sign-off power runs (``make heavy-cycle``). Each level's
@@ -1224,23 +1224,25 @@ its opening rate. The heaviest cycle holds the first part, one cycle of
 ``reg_clk``, every gate that opens about once a sample or more, one tap
 word (the LMS writes at most one a cycle), the tap-write bus into every
 tap, and, as a bound, every rarely opening gate at once. The figures in
-the following table are estimates at the typical corner, with the dip
-taken as Q / (C + 0.41 nF) as in section 11.1.
+the following table are estimates at the typical corner, from run 011's
+record run and release 1.2's release runs, with the dip taken as
+Q / (C + 0.41 nF) as in section 11.1, for 3,500 pF in the base outlines
+and 3,452 pF in the second low-power level.
 
-========================== ========== ========== ============== ==============
-Cycle                      Release    Low power  Dip, 3,500 pF  Dip, 3,424 pF
-                           1.2 (nC)   (nC)       (low power)    (low power)
-========================== ========== ========== ============== ==============
-Average                    0.330      0.246      63 mV          64 mV
-Heaviest                   0.352      0.404      103 mV         105 mV
-Heaviest, rare gates apart 0.352      0.348      89 mV          91 mV
-========================== ========== ========== ============== ==============
+========================== ================ ================ ================
+Cycle                      Release 1.2 base Low-power base   Low-power narrow
+========================== ================ ================ ================
+Average                    0.330 nC, 84 mV  0.245 nC, 63 mV  0.249 nC, 64 mV
+Heaviest                   0.352 nC, 90 mV  0.401 nC, 103 mV 0.410 nC, 106 mV
+Heaviest, rare gates apart 0.352 nC, 90 mV  0.345 nC, 88 mV  0.350 nC, 91 mV
+========================== ================ ================ ================
 
 By the same estimate release 1.2's heaviest cycle already dipped 90 mV
 against the 84 mV allowed, since section 11.1 sized the decap from the
 average charge. The low-power netlist's heaviest cycle is about that of
-release 1.2 once the rarely opening gates are taken apart, and 15% above
-it if they all open together, which the estimate does not rule out.
+release 1.2 once the rarely opening gates are taken apart, and 14% to 16%
+above it if they all open together, which the estimate does not rule
+out.
 Meeting 84 mV in that cycle would take about 4.4 nF, more than the
 second outline's free rows hold. The shortfall is listed as an open item,
 and the dip is an estimate, since no dynamic drop analysis is made.

@@ -133,6 +133,40 @@ ordinary repair had left the worst slow-corner path at +0.430 ns there,
 below the margin, and the recovery took back every move, so no level
 downsizes for power.
 
+Power after
+-----------
+
+The first trial of the base level, with sign-off's power check alone,
+read 33.99 mW, and a trial of the same flow on the revision-2 copy without
+the power patch (gating only) read 40.44 mW, which splits the saving
+between the two levers. The groups of the three netlists are given in
+the following table in mW (``scripts/power_breakdown.py`` on each power
+run; the low-power column is the record run's).
+
+================================= =========== ============ =============
+Group                             Release 1.2 Gating only  Low power
+================================= =========== ============ =============
+Clock tree buffers, clock nets     9.250       8.712        8.660
+Clock gates                        0.176       0.544        0.563
+Registers                         27.694      22.829        17.454
+Combinational logic                4.686       4.691        3.464
+SRAMs                              3.570       3.570        3.570
+Leakage                            0.092       0.092        0.092
+Total                             45.468      40.437        33.803
+================================= =========== ============ =============
+
+Gating took 5.03 mW, twice its estimate: the registers gave 4.87 mW of
+it and the clock tree 0.54 mW, less the new gates' 0.37 mW. The estimate
+counted only the gated flops' clock pins with the data held, and the rest
+of the difference was not analysed. Most of the saving is in the
+window search (4.16 to 2.04 mW), the register file (2.20 to 1.62 mW), the
+correlator, the sum tree and the tap master. The power patch took a
+further 6.45 mW, of which 5.98 mW in the lanes (13.57 to 7.59 mW in the
+trial), where the tap flops' data pins now move only with a tap write,
+and 0.61 mW in the LMS. The clock tree and downsizing took nothing, as
+planned. The split by unit of the record run is in the tables that
+``make power-breakdown LEVEL=hawkmoth_ec_lp`` writes.
+
 Findings of release 1.2 closed here
 -----------------------------------
 
@@ -164,3 +198,91 @@ not run, and the three mutants stay survivors: whether the block's
 outputs show these differences is still open, since the whole-design
 proofs gave no answer. The commands and verdicts are in
 ``tools/mutant_proofs.txt``.
+
+Record run
+----------
+
+One ``make signoff SIGNOFF_LEVELS="hawkmoth_ec_lp hawkmoth_ec_narrow_lp"
+SIGNOFF_ARGS=--record`` built and signed off the two new levels from a
+clean checkout of commit 13fd82b with an empty build folder: the released
+netlists' check, the patched copy with the power patch and its gated
+synthesis, both layouts, their views, sign-off and the project's checks,
+then the final layouts of release 1.1's two outlines and the pin
+comparison of each new level with its outline. It ended with exit status
+0 after 6,836 s (114 minutes), both levels in SIGNOFF PASS (28 checks
+passed in the base level, 29 in the narrow one with its frozen relation to
+the base's scan netlist), and wrote the figures that commit 48c97fe holds
+in ``runs/signoff.csv``. On each layout the floorplan check (clock gates'
+test enables included), the abstract check, the reset X check with
+revision 2's ``ID`` and scan shift through all eight chains passed, and
+both pin comparisons passed. The released levels' synthesized netlists
+were byte for byte those of release 1.2, before and after. Nothing ran
+beside the run. The verdict lines were these::
+
+    SIGNOFF PASS hawkmoth_ec_lp: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS hawkmoth_ec_narrow_lp: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+    PIN COMPARE PASS
+    PIN COMPARE PASS
+    record run rc 0 after 6836 s
+
+The lock check had no locked copy to compare with in a checkout outside
+the project's own folder, and reports N/A there; ``signoff lock`` passes
+in the working tree.
+
+The figures of the two levels are given in the following table, from the
+record run.
+
+================================== ============== ===================== ==========================
+Figure                             Goal or limit  ``hawkmoth_ec_lp``    ``hawkmoth_ec_narrow_lp``
+================================== ============== ===================== ==========================
+Power, workload, typical corner    40.9 mW        33.80 mW              34.33 mW
+Setup slack, slow corner           0 ns           +0.953 ns             +0.776 ns
+Hold slack, fast corner            0 ns           +0.080 ns             +0.077 ns
+Worst gate enable slack, setup     0 ns           +3.455 ns             +3.109 ns
+Worst gate enable slack, hold      0 ns           +0.286 ns             +0.254 ns
+Static IR drop, worst rail         3%             0.054%                0.061%
+Die area (um2)                     outline's goal 4,309,922             4,002,680
+Utilization over the L, routed     reported       50.99%                55.61%
+Cells at synthesis                 none           36,537                the same
+Decap                              3,500 pF       3,500 pF              3,452 pF
+Spare groups, worst distance       220 um         52, worst 215 um      48, worst 218 um
+Scan chains shifted                every chain    8 of 8                8 of 8
+================================== ============== ===================== ==========================
+
+The worst enable slack of the 287 clock gates (186 inferred, 101 from
+the RTL) was read from each level's sign-off folder by ``make
+gate-slack``, with the extracted parasitics of each corner in a session of
+its own. Sign-off times every gate's enable pin as a setup and hold check
+of the gate cell, within its slack check at every corner, so these are
+part of the passing slack check. The worst setup slack of each level is on
+the lanes' product paths, which no gate touches: +0.953 ns in the base
+and +0.776 ns in the narrow outline, both at or above the 0.77 ns from
+which the spare reach was derived (release 1.2: +0.875 and +0.697 ns).
+No cell was downsized for power.
+
+The decap is not reduced. The base holds 3,500 pF; the narrow level fills
+every free row with 3,452 pF, 1.4% under 3,500 pF (``decap_narrow_lp``
+in ``signoff/pending``). The heaviest cycle of a sample period is
+estimated at 0.35 to 0.40 nC in the base (a dip of 88 to 103 mV against
+the 84 mV allowed) and 0.35 to 0.41 nC in the narrow level (91 to 106
+mV), and release 1.2's at 0.35 nC, 90 mV (plan, section 15.6, from the
+record run's power runs; ``decap_heavy_cycle`` in ``signoff/pending``).
+
+Failed or unchecked
+-------------------
+
+* The first synthesis with gating gated 41 bits; the constraints copy
+  mended it (above).
+* Both levels' first global routes overflowed by a few tracks, and the
+  narrow level's first floorplan check failed on a repair buffer out of
+  spare reach; the settings in plan section 15.5 mended them.
+* The first sign-off trial of both levels, on the layouts of commit
+  a79d785, failed only ``record``, as a run without ``--record`` must; the own
+  checks then found the spare fault above, and the layouts changed, so
+  that trial's figures are not those of the record run.
+* Power recovery made no move and was dropped.
+* The heaviest cycle's charge and its dip are estimates; no dynamic drop
+  analysis is made, and the dip is over the 84 mV allowed in both
+  releases.
+* The release runs of release 1.3, all six levels with ``--release``,
+  are not made yet.

@@ -11,7 +11,10 @@ built); a dash stands for a figure that the stage does not give. Area is
 the standard-cell area in mm2. Each run has a record beside this file.
 DRC counts the rules that fail in the run's decks: the density trial
 counts its 14 failed density rules in each outline. The first trial of
-the fix stopped in the router with one short (its record).
+the fix stopped in the router with one short (its record). The first
+global routes of the low-power levels read their WNS after the tree, and
+the gating-only trial, the low-power netlist without the power patch, is
+in run 011's record for its power alone.
 
 ==== ========================== ======== ============ ======= ====== ====== ======== ===== ======= =====================
 Run  Stage reached              Commit   Cells        WNS     TNS    Hold   Overflow DRC   Area    Record
@@ -41,4 +44,13 @@ Run  Stage reached              Commit   Cells        WNS     TNS    Hold   Over
 010  Narrow, release run        e3bc8c5  48,494       +0.869  0      +0.085 0        0     0.98    010-metal-fix-1
 010  Base fix, release run      e3bc8c5  48,912       +0.875  0      +0.098 0        0     0.98    010-metal-fix-1
 010  Narrow fix, release run    e3bc8c5  48,494       +0.697  0      +0.085 0        0     0.98    010-metal-fix-1
+011  Gated synthesis, trial     none     38,604       -       -      -      -        -     -       011-low-power-netlist
+011  Gated synthesis            a79d785  36,549       -       -      -      -        -     -       011-low-power-netlist
+011  Base LP, first route       none     -            +0.430  0      -      1        -     -       011-low-power-netlist
+011  Narrow LP, first route     none     -            +1.005  0      -      3        -     -       011-low-power-netlist
+011  Base LP, gating only       none     -            -       -      -      0        -     -       011-low-power-netlist
+011  Base LP, sign-off trial    a79d785  46,904       +0.634  0      +0.097 0        0     0.97    011-low-power-netlist
+011  Narrow LP, sign-off trial  a79d785  46,809       +0.761  0      +0.077 0        0     0.97    011-low-power-netlist
+011  Base LP, record run        13fd82b  46,467       +0.953  0      +0.080 0        0     0.97    011-low-power-netlist
+011  Narrow LP, record run      13fd82b  46,700       +0.776  0      +0.077 0        0     0.97    011-low-power-netlist
 ==== ========================== ======== ============ ======= ====== ====== ======== ===== ======= =====================
