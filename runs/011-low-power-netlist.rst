@@ -127,6 +127,17 @@ adjustments left one to seven edges over. A placement density of 0.50
 instead of 0.55 spread the cells, and the first global route had no
 overflow with the outline's own adjustments.
 
+After the first sign-off trial, the narrow level's own floorplan check
+failed on one repair buffer, ``rebuffer3569``, which stood 366 um from
+any spare group, in the 20 um gap between two north-row macros above
+their bodies, where two rows are open but no group fits. The floorplan
+closes the ends of each narrow gap out to the macro halos in both
+low-power levels (``close_gap_ends``); the released levels keep their
+floorplans. With that, both levels routed with no overflow, the worst
+spare distance was 215 um in the base and 218 um in the narrow level, and
+the base's worst path after routing rose from +0.694 to +0.999 ns in the
+flow's own timing.
+
 Power recovery (``repair_timing`` with ``-recover_power`` and a setup
 margin of 0.85 ns) was tried at the tree stage of the base level. The
 ordinary repair had left the worst slow-corner path at +0.430 ns there,
