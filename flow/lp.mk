@@ -138,8 +138,14 @@ FAST_GATE_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 
 .PHONY: gate-slack
 
+# The timer's status is kept apart from the report, since a pipe would
+# hide a session that stopped
+gate_slack_run = SIGNOFF_DIR=build/signoff/$(LEVEL) GATE_CORNER=$(1) GATE_LIBS="$(2)" \
+	    $(VIEW_RUN) scripts/gate_slack.tcl > $(POWER_DIR)/$(LEVEL)_gate_slack_$(1).log 2>&1 \
+	    || { grep -E 'gate_slack|Error' $(POWER_DIR)/$(LEVEL)_gate_slack_$(1).log | head -5; exit 1; }; \
+	grep '^gate_slack: $(1)' $(POWER_DIR)/$(LEVEL)_gate_slack_$(1).log
+
 gate-slack:
-	SIGNOFF_DIR=build/signoff/$(LEVEL) GATE_CORNER=slow_1p08V_125C GATE_LIBS="$(SLOW_GATE_LIBS)" \
-	    $(VIEW_RUN) scripts/gate_slack.tcl | grep '^gate_slack:'
-	SIGNOFF_DIR=build/signoff/$(LEVEL) GATE_CORNER=fast_1p32V_m40C GATE_LIBS="$(FAST_GATE_LIBS)" \
-	    $(VIEW_RUN) scripts/gate_slack.tcl | grep '^gate_slack:'
+	@mkdir -p $(POWER_DIR)
+	@$(call gate_slack_run,slow_1p08V_125C,$(SLOW_GATE_LIBS))
+	@$(call gate_slack_run,fast_1p32V_m40C,$(FAST_GATE_LIBS))
