@@ -279,6 +279,68 @@ the 84 mV allowed) and 0.35 to 0.41 nC in the narrow level (91 to 106
 mV), and release 1.2's at 0.35 nC, 90 mV (plan, section 15.6, from the
 record run's power runs; ``decap_heavy_cycle`` in ``signoff/pending``).
 
+Release runs
+------------
+
+The release runs were made from a clean checkout of commit 48c97fe, which
+holds this run's figures in ``runs/signoff.csv``, with an empty build
+folder, on another machine of 15 cores, whose build folders started empty.
+One ``make signoff SIGNOFF_ARGS=--release``, with the default six levels,
+checked the released levels' synthesized netlists against release 1.2's,
+rebuilt the two outlines of release 1.1 from the frozen RTL, the patched
+copy of revision 2 and its synthesis, the ECO stage on each outline, the
+low-power copy and its gated synthesis and both low-power levels, wrote
+the views of every level, and ran ``signoff run --release`` on the six
+levels, two at a time with six jobs each, then the project's own checks on
+each layout, the four pin comparisons and the released netlists' check
+again. Nothing was paused or rerun by hand, and nothing ran beside it. It
+ended with exit status 0 after 5,392 s (90 minutes). The verdict lines
+were these::
+
+    SIGNOFF PASS hawkmoth_ec: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS hawkmoth_ec_narrow: 30 passed; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS hawkmoth_ec_eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS hawkmoth_ec_narrow_eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS hawkmoth_ec_lp: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS hawkmoth_ec_narrow_lp: 30 passed; not applicable: lock, rebuilt, levels, faults
+    PASS  record       18 of 18 items passed, 0 s        (each level)
+    PASS  frozen       14 of 14 items passed             (each ECO level)
+    PASS  frozen       3 of 3 items passed               (each narrow level)
+    PASS  goals        9 of 9 items passed, 0 s          (each ECO level)
+    PASS  goals        5 of 5 items passed, 0 s          (each low-power level)
+    FLOORPLAN CHECK PASS, ABSTRACT CHECK PASS, xcheck: PASS, scan: passed  (each level)
+    test: spares_used_short failed as it must          (each ECO level)
+    test: spares_tie_listed_free failed as it must     (each ECO level)
+    test: equiv_unpatched failed as it must            (each ECO level)
+    equiv: layout netlist equal to the RTL with scan_en 0  (each ECO level)
+    PIN COMPARE PASS                                   (all four pairs)
+    build/hawkmoth_ec/synth/hawkmoth_ec.v: OK          (before and after)
+    build/eco1/synth/hawkmoth_ec.v: OK                 (before and after)
+    rc 0 elapsed 5392 s
+
+The record check compared each level's figures with ``runs/signoff.csv``
+and passed. The setup and hold slack, power and static drop read from the
+six reports equal those of the record runs to the last digit given:
+setup +0.874611, +0.868939, +0.87461, +0.696925, +0.953372 and +0.77573
+ns (base, narrow, base fix, narrow fix, base LP, narrow LP), hold
++0.097954, +0.084583, +0.097954, +0.084589, +0.080098 and +0.077443 ns,
+power 45.47, 45.48, 45.47, 45.49, 33.80 and 34.33 mW. ``make gate-slack``
+on the release build gave the record run's worst enable slack again:
++3.4555 and +3.1090 ns for setup, +0.2863 and +0.2544 ns for hold. The
+views of each ECO level list the ties that the fix uses as used
+(``spare_034_tie_lo0`` and ``spare_025_tie_lo0``, "revision 2, tie of
+_30546_/C1"), which rebuilds the views whose spare lists were corrected.
+At this size the release bars leave out the kit's extra DRC rules
+(sign-off's note: "the kit's extra rules were not run: this is a release
+of over 10,000 cells"); the record runs ran them on layouts with the same
+figures, and they passed. No run checked the kit's density rules (note:
+"density was not checked"). The RTL check left 19, 20, 21, 18, 17 and 17
+of 30,587 compare points to random cycles. ``signoff/pending`` held the
+project's rows ``decap_narrow``, ``decap_narrow_lp`` and
+``decap_heavy_cycle`` at that commit; they name no check of sign-off, so
+nothing was open under the release bars, and each level passed. As with the record run, the lock check reports N/A in
+a checkout outside the project's own folder.
+
 Failed or unchecked
 -------------------
 
@@ -295,5 +357,3 @@ Failed or unchecked
 * The heaviest cycle's charge and its dip are estimates; no dynamic drop
   analysis is made, and the dip is over the 84 mV allowed in both
   releases.
-* The release runs of release 1.3, all six levels with ``--release``,
-  are not made yet.

@@ -53,4 +53,10 @@ Run  Stage reached              Commit   Cells        WNS     TNS    Hold   Over
 011  Narrow LP, sign-off trial  a79d785  46,809       +0.761  0      +0.077 0        0     0.97    011-low-power-netlist
 011  Base LP, record run        13fd82b  46,467       +0.953  0      +0.080 0        0     0.97    011-low-power-netlist
 011  Narrow LP, record run      13fd82b  46,700       +0.776  0      +0.077 0        0     0.97    011-low-power-netlist
+011  Base, release run          48c97fe  48,912       +0.875  0      +0.098 0        0     0.98    011-low-power-netlist
+011  Narrow, release run        48c97fe  48,494       +0.869  0      +0.085 0        0     0.98    011-low-power-netlist
+011  Base fix, release run      48c97fe  48,912       +0.875  0      +0.098 0        0     0.98    011-low-power-netlist
+011  Narrow fix, release run    48c97fe  48,494       +0.697  0      +0.085 0        0     0.98    011-low-power-netlist
+011  Base LP, release run       48c97fe  46,467       +0.953  0      +0.080 0        0     0.97    011-low-power-netlist
+011  Narrow LP, release run     48c97fe  46,700       +0.776  0      +0.077 0        0     0.97    011-low-power-netlist
 ==== ========================== ======== ============ ======= ====== ====== ======== ===== ======= =====================
