@@ -319,27 +319,31 @@ were these::
     rc 0 elapsed 5392 s
 
 The record check compared each level's figures with ``runs/signoff.csv``
-and passed. The setup and hold slack, power and static drop read from the
-six reports equal those of the record runs to the last digit given:
-setup +0.874611, +0.868939, +0.87461, +0.696925, +0.953372 and +0.77573
-ns (base, narrow, base fix, narrow fix, base LP, narrow LP), hold
-+0.097954, +0.084583, +0.097954, +0.084589, +0.080098 and +0.077443 ns,
-power 45.47, 45.48, 45.47, 45.49, 33.80 and 34.33 mW. ``make gate-slack``
-on the release build gave the record run's worst enable slack again:
-+3.4555 and +3.1090 ns for setup, +0.2863 and +0.2544 ns for hold. The
-views of each ECO level list the ties that the fix uses as used
-(``spare_034_tie_lo0`` and ``spare_025_tie_lo0``, "revision 2, tie of
-_30546_/C1"), which rebuilds the views whose spare lists were corrected.
-At this size the release bars leave out the kit's extra DRC rules
-(sign-off's note: "the kit's extra rules were not run: this is a release
-of over 10,000 cells"); the record runs ran them on layouts with the same
-figures, and they passed. No run checked the kit's density rules (note:
-"density was not checked"). The RTL check left 19, 20, 21, 18, 17 and 17
-of 30,587 compare points to random cycles. ``signoff/pending`` held the
-project's rows ``decap_narrow``, ``decap_narrow_lp`` and
-``decap_heavy_cycle`` at that commit; they name no check of sign-off, so
-nothing was open under the release bars, and each level passed. As with the record run, the lock check reports N/A in
-a checkout outside the project's own folder.
+and passed; its 16 figures a level, at the six significant digits that the
+file keeps, equal those of the six reports. The setup and hold slack,
+power and static drop read from the reports equal those that the records
+of run 010 and of this run's record run give, to the last digit given:
+setup +0.874611, +0.868939, +0.87461, +0.696925, +0.953372 and +0.77573 ns
+(base, narrow, base fix, narrow fix, base LP, narrow LP), hold +0.097954,
++0.084583, +0.097954, +0.084589, +0.080098 and +0.077443 ns, power 45.47,
+45.48, 45.47, 45.49, 33.80 and 34.33 mW. The record runs' own reports were
+on a machine that has since been replaced, so their other figures were not
+compared. ``make gate-slack`` on the release build gave the record run's
+worst enable slack again: +3.4555 and +3.1090 ns for setup, +0.2863 and
++0.2544 ns for hold. The views of each ECO level list the ties that the
+fix uses as used (``spare_034_tie_lo0`` and ``spare_025_tie_lo0``,
+"revision 2, tie of ``_30546_/C1``"), so the views whose spare lists were
+corrected are rebuilt. At this size the release bars leave out the kit's
+extra DRC rules (sign-off's note: "the kit's extra rules were not run:
+this is a release of over 10,000 cells"); the record runs ran them on
+layouts with the same figures, and they passed. No run checked the kit's
+density rules (note: "density was not checked"). The RTL check left 19,
+20, 21, 18, 17 and 17 of 30,587 compare points to random cycles.
+``signoff/pending`` held the project's rows ``decap_narrow``,
+``decap_narrow_lp`` and ``decap_heavy_cycle`` at that commit; they name no
+check of sign-off, so nothing was open under the release bars, and each
+level passed. As with the record run, the lock check reports N/A in a
+checkout outside the project's own folder.
 
 Failed or unchecked
 -------------------
