@@ -367,9 +367,10 @@ synchronizers and both sides of the register crossing are not gated, so
 the port budgets rest on the same clock arrival as before.
 
 The two levels are release 1.3 (tag ``v1.3``), signed off by run 011's
-record run and its release runs, which gave the same figures. The power
-figures of the two levels on the workload are given in the following
-table, at the typical corner with their parasitics, from run 011.
+record run and its release runs, which gave the same slack, power and
+drop figures. The power figures of the two levels on the workload are
+given in the following table, at the typical corner with their
+parasitics, from run 011.
 
 ========================== ====================== ==========================
 Figure                     ``hawkmoth_ec_lp``     ``hawkmoth_ec_narrow_lp``

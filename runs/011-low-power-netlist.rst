@@ -295,7 +295,8 @@ levels, two at a time with six jobs each, then the project's own checks on
 each layout, the four pin comparisons and the released netlists' check
 again. Nothing was paused or rerun by hand, and nothing ran beside it. It
 ended with exit status 0 after 5,392 s (90 minutes). The verdict lines
-were these::
+were these, condensed: a line with a note in parentheses stands for the
+same line of each level or pair that the note names::
 
     SIGNOFF PASS hawkmoth_ec: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
     SIGNOFF PASS hawkmoth_ec_narrow: 30 passed; not applicable: lock, rebuilt, levels, faults

@@ -14,7 +14,10 @@ counts its 14 failed density rules in each outline. The first trial of
 the fix stopped in the router with one short (its record). The first
 global routes of the low-power levels read their WNS after the tree, and
 the gating-only trial, the low-power netlist without the power patch, is
-in run 011's record for its power alone.
+in run 011's record for its power alone. The release runs of run 011
+compared the figures that ``runs/signoff.csv`` keeps (area among them),
+the slack, the power and the drop with the record runs; their cell counts
+are those of the record runs, not read again from their reports.
 
 ==== ========================== ======== ============ ======= ====== ====== ======== ===== ======= =====================
 Run  Stage reached              Commit   Cells        WNS     TNS    Hold   Overflow DRC   Area    Record
