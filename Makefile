@@ -328,7 +328,15 @@ test-checks: test-flow-checks check-floorplan-bad compare-pins-bad abstract-bad 
 clean:
 	rm -rf $(BUILD)
 
-# Simulation checks of the scan chains and of unknowns after reset
+# Simulation checks of the scan chains and of unknowns after reset. They
+# take the level's RTL, bench and SRAM macros from its design description
+# when a recipe needs them, since a patched copy is written during the flow.
+LEVEL_DESIGN   ?= $(if $(filter $(ECO_LEVELS),$(LEVEL)),$(ECO_DESIGN),$\
+                  $(if $(filter $(LP_LEVELS),$(LEVEL)),$(LP_DESIGN),$\
+                  $(if $(filter $(LEVELS),$(LEVEL)),design.json)))
+
+include tb/design.mk
+
 include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
 include flow/backend.mk
 include flow/eco.mk
