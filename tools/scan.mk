@@ -12,9 +12,7 @@ KIT_REF        := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_LIBERTY   := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 KIT_CELLS      := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                   $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
-SRAM_MODELS    := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-                  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
-                  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v
+SRAM_MODELS     = $(LEVEL_CORES) $(LEVEL_MACROS)
 
 SCAN_ROOT      := $(BUILD)/scan_sim
 SCAN_TB        := tests/scan/scan_tb.sv

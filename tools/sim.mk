@@ -15,12 +15,13 @@ POPPY_RUNS       ?= workload pairing fullscale lms_gaps reg_reset core_reset \
                     settings reload errors regs limits snapshot
 POPPY_PERIOD_NS  := 8.695
 
-POPPY_SRAM_DIR   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-POPPY_SRAM       := $(POPPY_SRAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-                    $(POPPY_SRAM_DIR)/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
-                    $(POPPY_SRAM_DIR)/RM_IHPSG13_1P_256x48_c2_bm_bist.v
-POPPY_RTL        ?= $(sort $(wildcard rtl/*.sv))
-POPPY_BENCH      := tb/cells/sg13g2_slgcp_1.v tb/ec_ref_model.sv tb/hawkmoth_ec_tb.sv
+# SRAM models, RTL and bench of the level, which the Makefile reads
+ifndef LEVEL_RTL
+$(error sim.mk takes the level's sources from the Makefile: run make sim, not make -f tools/sim.mk)
+endif
+POPPY_SRAM        = $(LEVEL_CORES) $(LEVEL_MACROS)
+POPPY_RTL        ?= $(LEVEL_RTL)
+POPPY_BENCH       = tb/cells/sg13g2_slgcp_1.v $(LEVEL_BENCH)
 POPPY_FILES      := $(POPPY_DIR)/files.f
 
 # The SRAM models need FUNCTIONAL, which leaves out their timing shell
@@ -32,9 +33,13 @@ POPPY_SIM         = timeout $(POPPY_TIMEOUT_S) $(POPPY) sim -f $(POPPY_FILES) --
 
 sim-files: $(POPPY_FILES)
 
-$(POPPY_FILES): $(POPPY_RTL) $(POPPY_BENCH)
+# Every level writes its list to the same folder, and the sources are read
+# only when a run needs them. The list is rewritten when it differs or when
+# a source is newer.
+$(POPPY_FILES): FORCE
 	@mkdir -p $(POPPY_DIR)
-	@printf '%s\n' $(POPPY_SRAM) $(POPPY_RTL) $(POPPY_BENCH) > $@
+	@printf '%s\n' $(POPPY_SRAM) $(POPPY_RTL) $(POPPY_BENCH) > $@.new
+	@if ! cmp -s $@.new $@ || [ -n "$$(find $(POPPY_RTL) $(POPPY_BENCH) -newer $@)" ]; then mv $@.new $@; else rm $@.new; fi
 
 # ----------------------------------------------------------------------------
 # Runs

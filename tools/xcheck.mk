@@ -9,11 +9,11 @@ SIM_TIMEOUT    := 1800
 KIT_REF        := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 XCHECK_CELLS   := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                   $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
-SRAM_MODELS    := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-                  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
-                  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v
 
-RTL_FILES      ?= $(wildcard rtl/*.sv)
+# SRAM models and RTL of the level
+SRAM_MODELS     = $(LEVEL_CORES) $(LEVEL_MACROS)
+RTL_FILES      ?= $(LEVEL_RTL)
+
 XCHECK_TB      := tests/xcheck/xcheck_tb.sv
 XCHECK_DIR     := $(BUILD)/xcheck
 XCHECK_SEED    ?= 1
@@ -72,10 +72,10 @@ xcheck-netlist:
 
 # The patched copy must fail on reg_ack itself, not on a build error
 xcheck-bug:
-	@rm -rf $(XCHECK_BUG_DIR) && mkdir -p $(XCHECK_BUG_DIR)
-	@cp -r rtl $(XCHECK_BUG_DIR)/rtl
+	@rm -rf $(XCHECK_BUG_DIR) && mkdir -p $(XCHECK_BUG_DIR)/rtl
+	@cp $(RTL_FILES) $(XCHECK_BUG_DIR)/rtl/
 	@patch -s -p1 -d $(XCHECK_BUG_DIR) < $(XCHECK_PATCH)
-	@$(XCHECK_RUN) $(patsubst rtl/%,$(XCHECK_BUG_DIR)/rtl/%,$(RTL_FILES)) $(XCHECK_TB) $(XCHECK_ARGS) \
+	@$(XCHECK_RUN) $(addprefix $(XCHECK_BUG_DIR)/rtl/,$(notdir $(RTL_FILES))) $(XCHECK_TB) $(XCHECK_ARGS) \
 	    > $(XCHECK_BUG_DIR)/sim.log 2>&1; echo $$? > $(XCHECK_BUG_DIR)/sim.log.status
 	@status=$$(cat $(XCHECK_BUG_DIR)/sim.log.status); \
 	grep '^xcheck: ' $(XCHECK_BUG_DIR)/sim.log | head -n 5; \
