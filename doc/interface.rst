@@ -427,11 +427,10 @@ Case                                                Outcome
                                                     that cycle's sample (section 3.2).
 Sample fewer than 10 cycles after the last          Dropped and counted (section 3.1).
 Register access to a memory that a unit is using    The unit goes first. The access is served in the first
-                                                    cycle in which the unit does not use that memory, which
-                                                    is at most 1,000 cycles later while the estimator runs,
-                                                    at most W + 20 cycles later during a load, at most one
-                                                    sweep of LANES samples during a snapshot, and a few
-                                                    cycles otherwise.
+                                                    cycle in which the unit does not use that memory. Its
+                                                    wait is at most 1,000 cycles while the estimator runs,
+                                                    W + 20 cycles during a load, one sweep of LANES samples
+                                                    during a snapshot and 12 cycles otherwise (see below).
 Register read of a memory word that a unit writes   Returns the word as it is in the cycle the read is
                                                     served, which is either side of the unit's write.
 Register write of a memory word that a unit uses    The write is performed whole, and the unit sees either
@@ -455,6 +454,24 @@ START while the estimator is busy                   Ignored.
 A second estimate while the canceller runs          The canceller keeps its taps, delay and offset until the
                                                     estimate's load (section 3.2).
 =================================================== =========================================================
+
+The wait of a memory access is counted in core cycles at the register port.
+The count starts at the first rising edge of ``clk`` after the rising edge of
+``reg_clk`` that samples ``reg_req`` high, and ends at the rising edge of
+``reg_clk`` that samples ``reg_ack`` high. The wait is that count less the
+least count of an access to the same memory that meets none of the
+activities below. It includes the jitter of the handshake's two crossings,
+up to one ``reg_clk`` period and one ``clk`` period. A sweep of LANES
+samples is counted as LANES times the longest gap between samples during
+the wait, and at least 10 * LANES cycles.
+
+Each bound covers the memories that its activity uses. An estimate uses the
+capture and profile memories, and the tap master while it writes seeds. A
+load uses the tap master and the delay line, whose window it refills. A
+snapshot uses the tap master. The delay line is also written every eighth
+symbol and read every eighth sample, which the bound of 12 cycles covers. An
+access that meets several activities in turn waits at most the sum of their
+bounds.
 
 6.4 Memory window
 -----------------
