@@ -262,11 +262,13 @@ ci-flow: place equiv early check-floorplan check-floorplan-bad decap-capacitance
 	$(MAKE) --no-print-directory compare-pins compare-pins-bad
 
 # The low-power netlist: gated synthesis, placement, its proof with the
-# gates read as enables, the early checks and the gates' scan hookup, and
-# the locked bench on the power patch
+# gates read as enables, the early checks and the gates' scan hookup, the
+# bench on the power patch, and the patch's proof at the LMS's tap writes
+# with its bad input (the canceller's proof takes some 40 minutes)
 ci-lp:
 	$(MAKE) --no-print-directory LEVEL=$(BASE)_lp place equiv early check-floorplan check-floorplan-gate-bad
 	$(SIGNOFF_TOOL) run signoff/$(BASE)_lp.toml --only lock,design,bench --out build/signoff/bench_lp
+	$(MAKE) --no-print-directory power-patch-proof-ec_lms_tap_writes power-patch-proof-bad
 
 ci: function eco-bench eco-bench-frozen ci-flow ci-lp
 
