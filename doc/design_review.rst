@@ -259,7 +259,42 @@ R37  The gated netlist in the second outline      minor    Global placement dens
      adjustments.
 ==== ============================================ ======== ====================================== ==========================
 
-5 Coverage
+5 Cases of the bench before a derivative
+========================================
+
+A derivative with other memories will run the bench of releases 1.2 and
+1.3 unchanged, so the bench, its builds and the power patch's claim were
+worked through before it is frozen again (run 012). The cases are listed
+in the following table in the same form.
+
+==== ============================================ ======== ====================================== ==========================
+Case Failing case                                 Severity Fix                                    Covered by
+==== ============================================ ======== ====================================== ==========================
+R38  "A few cycles" of the memory wait had no     minor    Interface 6.3 counts the wait at the   test=limits, test=reg_reset
+     number and no count, the bench held the               register port, gives 12 cycles         and test=snapshot: worst
+     delay line to it even during a load, and an           otherwise and names each bound's       wait of each case on every
+     access that meets several activities was              memories; several activities in turn   level (run 012); bad input
+     never driven.                                         add their bounds.                      wait_load_holds_window
+R39  The plan gave a profile wait of up to 824    minor    Plan 5 gives each group's wait from    The same wait cases:
+     cycles from the bank count, but the window            the RTL (711 cycles for capture, 1     capture 691 and profile 5
+     search holds its reads while a register               for the profile in the search).        cycles at the port
+     access is pending.
+R40  The bench, scan shift, reset X and           minor    Each build takes its lists from the    Lists and command lines of
+     four-state builds took a fixed list of SRAM           level's design description, with the   the six levels compared
+     models and every file in ``rtl/``, so a               kit's model of each listed macro.      and runs repeated (run
+     level with another memory wrapper could not                                                  012); bad input
+     elaborate.                                                                                   design_macro_no_model
+R41  The power patch claims that every output     minor    The claim is stated where the bus is   Equivalence of the
+     keeps its value, but ``ec_lms``'s                     used, at the canceller and at the      canceller and of the LMS's
+     ``write_data`` differs in every cycle                 LMS's tap writes (Plan 15.4).          tap writes (run 012); bad
+     without a tap write.                                                                         input power_update_late
+R42  No test reset the core while the estimator   minor    Tests of both from the specification,  test=limits, test=reg_reset;
+     accumulated, or reached the profile through           judged against the model. Mutants 6    bad inputs
+     the window during the search, where                   and 106 still survive them (run 012).  reset_keeps_results,
+     mutants 6 and 106 survive.                                                                   profile_window_collides
+==== ============================================ ======== ====================================== ==========================
+
+6 Coverage
 ==========
 
 Every serious case is covered by a bench run or a flow check. The assertion

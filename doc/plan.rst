@@ -341,11 +341,41 @@ The access budgets follow from the data rates.
   words.
 
 Register accesses to a memory are served in the cycles that its unit leaves
-free. An access to capture waits at most one pass, about 734 cycles. In the
-search, when the leaving and entering lags share a bank, that bank is read on
-each cycle for up to 512 - W = 412 steps, or 824 cycles (784 for 12 lanes).
-Both keep the bound of 1,000 cycles in the interface specification, section
-6.3. A load or a snapshot holds the tap master for about W cycles.
+free, so each wait follows from the longest run of unit accesses. The
+following table gives that run and its wait in core cycles from the RTL,
+beside the worst wait that the bench measured at the register port for the
+case (run 012, base level; the revision-2 and low-power levels gave the same
+figures, apart from 13 for a snapshot with the LMS idle). None depends on
+how many banks a group has, because capture and profile make at most one
+access a cycle across all their banks.
+
+============= ==================================== ====== ======== ====================
+Group         Longest run of unit accesses         RTL    Bench    Bound (spec. 6.3)
+============= ==================================== ====== ======== ====================
+Capture       A correlation pass, 711 reads        711    691      1,000
+Lag profile   A pass's drain, 8 lags read and      12     -        1,000
+              written
+Lag profile   Window search, held by ``read_hold`` 1      5        1,000
+Delay line    A window refill during a load        14     1        W + 20
+Delay line    A symbol write and a window read     2      -        12
+Tap master    A load's burst of W reads            W      69       W + 20
+Tap master    A snapshot, W writes                 W      18       one sweep
+Tap master    A snapshot, then a load queued       2W     97       one sweep + W + 20
+              behind it
+Tap master    Seeds, then the estimate's load      2W     51       1,000 + W + 20
+============= ==================================== ====== ======== ====================
+
+The capture wait is the pass itself: the correlator reads one sample a cycle
+for 711 cycles and leaves the banks free for 23 cycles while its
+accumulators drain. The window search stops issuing reads while a register
+access is pending (``read_hold``), so a profile access waits for the one
+read already issued, where a bank shared by the leaving and entering lags
+would otherwise be read for up to 824 cycles. A bench figure below the RTL's
+shows how late in the run of unit accesses the access could arrive: a
+register access that follows the command that starts a load or a snapshot
+reaches the core about 30 cycles after it, and the refill is over by then.
+The port figures include up to about six cycles of the handshake's jitter.
+A dash marks a case that the bench does not drive on its own.
 
 The following rules apply to all macros.
 
@@ -1175,10 +1205,29 @@ same copy and gives two registers of the LMS an enable:
 * ``gain_i`` and ``gain_q`` load only while ``updating``, the cycle before
   the update that reads them.
 
-Both registers are read only in the cycle after their enable, so every
-output keeps its value in every cycle. The locked bench passes on the
-patched copy, and the equivalence proof of the gated netlist is made
-against it.
+Both registers are read only in the cycle after their enable. The LMS's
+own outputs do not all keep their values: ``write_data`` shows the held bus
+in every cycle without a tap write, where revision 2 shows a newly computed
+one, so the patch's header claims too much. No tap loads the bus in those
+cycles, because a tap's enable follows ``write_lane``, which outside a load
+is set only in the cycle after ``read_write``. The claim holds at the
+canceller's outputs, cycle for cycle from reset, which the equivalence tool
+proves in both directions (``make power-patch-proof``, run 012):
+
+=============================== ============================ =============
+Unit compared with revision 2   Verdict                      Time
+=============================== ============================ =============
+``ec_lms``                      not equal at ``write_data``  4 s
+``ec_lms``, bus where a tap     equal, both directions       23 s
+loads it
+``ec_canceller``                equal, both directions       2,579 s
+=============================== ============================ =============
+
+A copy whose bus loads one cycle late is found not equal in the second
+proof, and gives no answer in the canceller's within its budget of
+1,800 s, since its first wrong tap write lies some 250 cycles after reset.
+The bench passes on the patched copy, and the equivalence proof of
+the gated netlist is made against it.
 
 15.5 Layout
 -----------
