@@ -206,6 +206,15 @@ estimate. Mutant 107 of the low-power draw is mutant 106's change, as 105
 is in revision 2's. The bench checks took 42 to 61 s in these runs, at a
 load average of up to 12, against 32 s alone before this run.
 
+CI
+--
+
+``make ci`` passed in 593 s from a clean checkout of commit bf04b20 with an
+empty home folder, beside two single-threaded proof runs. Its function
+check took 22 s for the bench and 188 s for the mutants at 12 jobs, and the
+revision-2 and low-power benches 17 to 19 s each, so the bench keeps the
+20-minute aim with its mutants.
+
 Not run
 -------
 
