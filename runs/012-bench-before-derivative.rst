@@ -157,7 +157,21 @@ it stands, and the plan (section 15.4) states the claim as proved.
 Proofs of mutants 6 and 106
 ---------------------------
 
-(proofs at the block level, see below)
+No test at the ports shows either mutant, so the block itself must be
+proved to hide them. The equivalence tool gave no answer on the whole
+block within 1,800 s (run 010), and the units alone differ at their own
+outputs (run 011). A proof with open tools was begun: both sides are the
+whole block, every macro cut out with its pins gated by its enables, from
+a start of zeros with every input free but ``scan_en``, and the miter is
+reduced by register pairs that random traces do not separate before the
+obligations that remain go to property-directed reachability. Trial runs
+of that script ended equal for mutant 6 and for mutant 106, and a run of
+105 on the revision-2 copy was still open when this record was written.
+The script has not been reviewed or kept, and its soundness (that every
+speculated pair is itself among the proved obligations) has not been
+checked, so no proof is claimed here. Mutants 2, 6, 23 and 106 (105 in
+revision 2's draw, 107 in the low-power draw) stay survivors, with the
+reading of the RTL above as their cause.
 
 Sign-off runs
 -------------

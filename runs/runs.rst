@@ -17,7 +17,9 @@ the gating-only trial, the low-power netlist without the power patch, is
 in run 011's record for its power alone. The release runs of run 011
 compared the figures that ``runs/signoff.csv`` keeps (area among them),
 the slack, the power and the drop with the record runs; their cell counts
-are those of the record runs, not read again from their reports.
+are those of the record runs, not read again from their reports. Run 012 built
+no layout and has no row; its record gives its bench, proof and sign-off
+runs.
 
 ==== ========================== ======== ============ ======= ====== ====== ======== ===== ======= =====================
 Run  Stage reached              Commit   Cells        WNS     TNS    Hold   Overflow DRC   Area    Record
