@@ -364,3 +364,36 @@ doc-pictures: $(FINAL_DEF) $(ROUTED_DIR)/global_route.def
 	    $(VIEW_RUN) $(SCRIPTS)/congestion_picture.tcl > $(ROUTED_DIR)/doc_picture.log 2>&1
 	@test -s doc/$(LEVEL)_routed.png
 	@test -s doc/$(LEVEL)_congestion.png
+
+# ----------------------------------------------------------------------------
+# Block-level proofs of the surviving mutants
+# ----------------------------------------------------------------------------
+
+# Open tools, since the equivalence tool gave no answer on the whole block.
+# Exit 0 is a proof, 1 a difference and 2 no answer; the lines of each run
+# are kept in $(BLOCK_PROOF_DIR)/<number>.log.
+BLOCK_PROOF_DIR     := build/block_proof
+BLOCK_PROOF_SECONDS := 1800
+BLOCK_PROOFS        := 6 106 105
+block_proof_6        = 6   design.json   tests/cases/mutant_6.patch
+block_proof_106      = 106 design.json   tests/cases/mutant_106.patch
+block_proof_105      = 105 $(ECO_DESIGN) tests/cases/mutant_106.patch
+block_proof_run      = PROOF_DIR=$(BLOCK_PROOF_DIR) PROOF_SECONDS=$(BLOCK_PROOF_SECONDS) scripts/mutant_block_proof.sh
+
+.PHONY: $(addprefix mutant-block-proof-,$(BLOCK_PROOFS)) mutant-block-proof-bad
+
+mutant-block-proof-105: eco-src
+
+$(addprefix mutant-block-proof-,$(BLOCK_PROOFS)): mutant-block-proof-%:
+	@mkdir -p $(BLOCK_PROOF_DIR)
+	@status=0; \
+	$(block_proof_run) $(block_proof_$*) > $(BLOCK_PROOF_DIR)/$*.log 2>&1 || status=$$?; \
+	grep -E '^mutant|EQUAL|DIFFERENT|UNDECIDED|NO ANSWER' $(BLOCK_PROOF_DIR)/$*.log || tail -20 $(BLOCK_PROOF_DIR)/$*.log; \
+	exit $$status
+
+# A change that does reach an output must come out as a difference
+mutant-block-proof-bad: CASE_DIR := $(BLOCK_PROOF_DIR)/cases
+mutant-block-proof-bad:
+	$(call expect_failure,mutant_block_observable,\
+	    $(block_proof_run) observable design.json tests/cases/mutant_block_observable.patch,\
+	    DIFFERENT: output out_valid differs|mutant observable: DIFFERENT)
