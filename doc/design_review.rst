@@ -291,7 +291,8 @@ R41  The power patch claims that every output     minor    The claim is stated w
 R42  No test reset the core while the estimator   minor    Tests of both from the specification,  test=limits, test=reg_reset;
      accumulated, or reached the profile through           judged against the model. Mutants 6    bad inputs
      the window during the search, where                   and 106 still survive them (run 012).  reset_keeps_results,
-     mutants 6 and 106 survive.                                                                   profile_window_collides
+     mutants 6 and 106 survive.                            Block proofs show that 6, 106 and 105  profile_window_collides;
+                                                           change no output.                      block proofs (run 012)
 ==== ============================================ ======== ====================================== ==========================
 
 6 Coverage

@@ -160,18 +160,50 @@ Proofs of mutants 6 and 106
 No test at the ports shows either mutant, so the block itself must be
 proved to hide them. The equivalence tool gave no answer on the whole
 block within 1,800 s (run 010), and the units alone differ at their own
-outputs (run 011). A proof with open tools was begun: both sides are the
-whole block, every macro cut out with its pins gated by its enables, from
-a start of zeros with every input free but ``scan_en``, and the miter is
-reduced by register pairs that random traces do not separate before the
-obligations that remain go to property-directed reachability. Trial runs
-of that script ended equal for mutant 6 and for mutant 106, and a run of
-105 on the revision-2 copy was still open when this record was written.
-The script has not been reviewed or kept, and its soundness (that every
-speculated pair is itself among the proved obligations) has not been
-checked, so no proof is claimed here. Mutants 2, 6, 23 and 106 (105 in
-revision 2's draw, 107 in the low-power draw) stay survivors, with the
-reading of the RTL above as their cause.
+outputs (run 011), so the proof is made with open tools
+(``make mutant-block-proof-N``, ``scripts/mutant_block_proof.sh``).
+
+Both sides are the whole block, read from the same file list, one of them
+with the mutant's patch. Every macro is cut out: its read data is an input
+shared by both sides, and its pins, gated by ``A_MEN`` (and the data and
+mask also by ``A_WEN``), are compared outputs. Both sides start from all
+zeros with every input free but ``scan_en``, held at 0 as sign-off holds
+it, and every output is compared in every cycle. Each step is one rising
+edge of ``clk``, and ``reg_clk`` may rise once in a step, which covers
+every order of the two clocks' edges at their periods of 8.695 and 40 ns
+but not a ``reg_clk`` faster than ``clk``. The 101 clock gates of the RTL
+become load enables, and there is no other latch. Registers are paired
+by name, random traces drop the pairs that differ, and each register of
+the mutant side that is still paired reads its partner. A pair whose next
+states are then the same logic holds by induction, and every other pair
+and every output is an obligation for property-directed reachability in
+ABC. A counterexample is replayed on the two sides: a differing output is
+the verdict, and otherwise the registers that differ are unpaired and the
+loop repeats. Equality is reported only when one run proves every
+obligation of one reduced miter. The results are given in the following
+table.
+
+=============================== ============= ============ =====================
+Mutant                          Copy          Time         Verdict
+=============================== ============= ============ =====================
+6                               revision 1    584 s        equal, 84 obligations
+106                             revision 1    111 s        equal, 119
+105                             revision 2    231 s        equal, 119
+Bad input (``out_valid`` one    revision 1    69 s         different at
+cycle early)                                               ``out_valid``, cycle 6
+=============================== ============= ============ =====================
+
+Neither mutant can change an output of the block, so they are not
+weaknesses of the bench. Sign-off's own proof does not finish on a design
+of this size, so its mutant check still counts them as survivors, and the
+figures above are those of its runs. The per-obligation time limits make
+repeated runs unpair different registers: one run of 105 on an earlier
+form of the loop ended without an answer after 1,809 s, and mutant 98
+gave none in 1,815 s, because its difference needs a deep register
+programming that neither the traces nor the solver reached. The script was
+read for the soundness of the reduction. Its bad input
+(``tests/cases/mutant_block_observable.patch``) runs as
+``make mutant-block-proof-bad``, outside CI for its time.
 
 Sign-off runs
 -------------
