@@ -103,10 +103,12 @@ TopMetal1 pins, with TopVia2 at the crossings. TopMetal2 carries nothing of
 the block and is the chip's layer over it. Signals of the block use Metal2
 to Metal5 only.
 
-The static drop limit is 3% per rail (36 mV at 1.20 V), counted from the
-TopMetal1 pins, and the drop of the chip grid down to those pins adds to
-it. Section 10 gives the block's measured power and drop for each outline,
-which is the share of the chip's budget that the block takes.
+The static drop limit is 3% per rail (36 mV at 1.20 V) for the chip's grid
+down to the TopMetal1 pins and the block's grid below them together, since
+their drops add. The block takes a share of 0.1% per rail (1.2 mV), counted
+from the TopMetal1 pins, which covers the drop of 0.054% to 0.071% measured
+on its six delivered levels (sections 11 and 13). The chip's grid takes the
+remaining 2.9% (34.8 mV).
 
 4 Clocks and resets
 ===================
@@ -224,8 +226,9 @@ load ``clk`` and are timed with it.
 
 The chip must provide the following.
 
-* TopMetal2 supply straps across the TopMetal1 pins, with its own drop budget
-  above the block's 3% per rail.
+* TopMetal2 supply straps across the TopMetal1 pins, on a grid whose static
+  drop down to those pins stays within 2.9% per rail (34.8 mV at 1.20 V), so
+  that with the block's share of 0.1% the drop stays within 3% (section 3).
 * No routing over the block below TopMetal2.
 * ``clk`` at 115 MHz and ``reg_clk`` at 25 MHz, both running while the resets
   are asserted, and both at 25 MHz in the test modes.
@@ -277,8 +280,8 @@ those of the base.
 The following table gives each outline's power on the bench's workload at
 the typical corner, with its parasitics, and its static drop, both from
 sign-off run 009. Each supply is fed over its TopMetal1 pins, where the
-chip's TopMetal2 straps reach them, so the drop is the block's own share
-of the chip's budget.
+chip's TopMetal2 straps reach them, so the drop is the block's own, which
+stays within its share of 0.1% per rail (section 3).
 
 ========================== ================== ======================
 Figure                     ``hawkmoth_ec``    ``hawkmoth_ec_narrow``

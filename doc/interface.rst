@@ -100,13 +100,24 @@ a tap set is loaded (section 5.4), so that a new estimate never moves the
 pairing under the running canceller. Both offsets are 0 after a core reset.
 Sample r pairs with symbol r + offset.
 
-A stream fault is a sample r that is accepted while the canceller is cancelling (``STATUS.CAN_STATE`` = 2)
-and fewer than r + offset + 1 symbols have been accepted in cycles up to and
-including its own. It increments ``STREAM_FAULT_COUNT`` and sets
-``FLAGS.STREAM``. The canceller tolerates a symbol stream that lags its paired
-samples by up to four symbols, because the bulk delay is at least 16. The estimates of samples after a larger lag are not specified. Neither are the
-estimates that use symbols from before the first symbol accepted after a
-core reset, which the delay line never held.
+A stream fault is a sample r that is accepted while the canceller is
+cancelling (``STATUS.CAN_STATE`` = 2) and fewer than r + offset + 1 symbols
+have been accepted in cycles up to and including its own. The symbol stream
+leads by k symbols at sample r when r + offset + 1 + k symbols have been
+accepted in those cycles. The block compares the number of symbols with
+r + offset + 1 as a signed 12-bit difference, so a lead of up to 2047
+symbols is no fault. A stream fault increments ``STREAM_FAULT_COUNT`` and
+sets ``FLAGS.STREAM``.
+
+The canceller tolerates a symbol stream that lags its paired samples by up
+to four symbols, because the bulk delay is at least 16. It holds a lead of
+up to 3987 - D symbols, where D is the bulk delay of the tap set in use or
+being loaded: the delay line's 4096 symbols less D, the window of 102 and
+a packing word of 7. That is 915 symbols at the largest bulk delay of 3072.
+A larger lead is forbidden input. The estimates of samples after a larger lag
+are not specified, nor are the taps adapted from them, until the next load.
+Neither are the estimates that use symbols from before the first symbol
+accepted after a core reset, which the delay line never held.
 
 3.3 Field-sync pattern
 ----------------------
@@ -165,7 +176,9 @@ latches the estimator's offset (section 3.2). Field f then captures the 4096
 samples r_f to r_f + 4095, where r_f = t_sync - offset. The capture memory
 holds sample r at position r mod 4096. Capture writes each sample into that
 position as it arrives, and may write positions outside the field's samples
-before r_f, which are overwritten before the field completes.
+before r_f, which are overwritten before the field completes. When it starts
+to wait for a field, capture also writes the four samples accepted before
+the first one that it writes.
 
 The field's correlation starts once sample r_f + 4095 is captured. A sync
 symbol that arrives while a field is still being captured or correlated is
@@ -211,7 +224,8 @@ After the last field, the search computes the energy
 e(l) = I(l)^2 + Q(l)^2 of every profile lag, and the window sums
 S(d) = e(d) + e(d+1) + ... + e(d+W-1) for d from 16 to L - W. The bulk delay
 D is the d with the largest S(d), the smallest d on a tie. D is shown in
-``RESULT_DELAY`` and S(D) in ``RESULT_ENERGY``.
+``RESULT_DELAY`` and S(D) in ``RESULT_ENERGY``. Both change when the search
+ends and keep their values until the next search ends.
 
 The seeds are the taps for the window. Tap j, from 0 to W - 1, gets for I and
 Q separately
@@ -311,15 +325,17 @@ A load switches in a new bulk delay, a new offset and the taps held at tap
 master addresses 0 to W - 1, as one step. A load is requested by the
 estimator at the end of an estimate, with its result, or by ``CMD.LOAD``,
 with ``BULK_DELAY`` and the estimator's offset. ``BULK_DELAY`` is clamped to
-16 to 3072, and a clamped value sets ``FLAGS.DELAY_CLAMP``. The outcome of a load
-request that meets another load or a snapshot is given in section 6.3.
+16 to 3072, and a clamped value sets ``FLAGS.DELAY_CLAMP``. A ``CMD.LOAD``
+that is ignored (section 6.3) sets no flag. The outcome of a load request
+that meets another load or a snapshot is given in section 6.3.
 
 Let r0 be the first sample accepted after the request reaches the canceller.
 Samples r0 to r0 + 23 pass uncancelled and drive no update. Each increments
-``UNCANCELLED_COUNT``. From sample r0 + 24 on, the canceller uses the new
-taps, delay and offset, lambda(r0 + 24) = 0, and the taps have had no update
-yet. ``LOAD_SAMPLE`` shows r0 + 24 modulo 4096 and ``ACTIVE`` shows the delay
-and offset in use. A core reset unloads the canceller.
+``UNCANCELLED_COUNT``, and no other sample does. From sample r0 + 24 on, the
+canceller uses the new taps, delay and offset, lambda(r0 + 24) = 0, and the
+taps have had no update yet. ``LOAD_SAMPLE`` shows r0 + 24 modulo 4096 and
+``ACTIVE`` shows the delay and offset in use. Both change when the load
+ends. A core reset unloads the canceller.
 
 5.5 Snapshot
 ------------
@@ -405,8 +421,9 @@ and a clear in the same cycle leave 0. In ``FLAGS`` a
 write of 1 clears a bit, and a set and a clear in the same cycle leave it
 set. ``STATUS.DONE`` is set when an estimate's load request is made and
 cleared by the next start. ``STATUS.BUSY_LOAD`` is set from the cycle a
-load is accepted until sample r0 + 24 (section 5.4), and
-``STATUS.BUSY_SNAP`` while a snapshot runs. ``CMD`` bits may be combined.
+load is accepted until sample r0 + 23 has passed (section 5.4), and a load
+requested after that is a new load. ``STATUS.BUSY_SNAP`` is set while a
+snapshot runs. ``CMD`` bits may be combined.
 ABORT is taken first, then START, then LOAD and SNAPSHOT, so START with
 ABORT restarts an estimate. LOAD with SNAPSHOT in one write loads, and the
 snapshot is ignored.
@@ -441,7 +458,8 @@ Seeding against a snapshot                          A snapshot requested during 
                                                     that starts during a snapshot waits until it ends, so
                                                     the seeds are written last.
 Load against a snapshot                             A load requested during a snapshot starts when the
-                                                    snapshot ends. A snapshot requested during a load is
+                                                    snapshot ends. A second ``CMD.LOAD`` while one waits
+                                                    is ignored. A snapshot requested during a load is
                                                     ignored.
 Load against a load                                 ``CMD.LOAD`` during a load is ignored. The estimator
                                                     holds its end-of-estimate load until the running load
@@ -501,7 +519,8 @@ of ``MEM_DATA`` writes {``MEM_DATA_HI[23:0]``, ``reg_wdata[23:0]``}, so the
 host writes ``MEM_DATA_HI`` first. A read of another memory leaves
 ``MEM_DATA_HI`` unchanged. Bits [31:24] of a delay-line word are written as
 0 whatever the write data holds. A word address of 256 or more in the tap
-master, and any memory number above 11, reads 0 and ignores writes.
+master, and any memory number above 11, reads 0 and ignores writes. A read
+of such a tap master word sets ``MEM_DATA_HI`` to 0.
 
 7 Resets
 ========

@@ -797,9 +797,15 @@ floorplan check found all 36 macro supply pins reached and supply wires on
 Metal1, Metal5 and TopMetal1 only (run 002).
 
 The static drop limit is 3% per rail. At the typical supply of 1.20 V that is
-36 mV on ``VDD`` and 36 mV on ``VSS``, counted from the TopMetal1 pins. The
-drop of the chip grid above those pins adds to it and is budgeted by the
-chip. The runs record gives the measured drop of each outline.
+36 mV on ``VDD`` and 36 mV on ``VSS``. The limit covers the chip's grid down
+to the TopMetal1 pins and the block's grid below them together, since their
+drops add. The block takes a share of 0.1% per rail (1.2 mV), counted from
+the TopMetal1 pins, and the chip's grid takes the remaining 2.9% (34.8 mV).
+The share covers the drop that the sign-off's static IR analysis measures on
+the six delivered levels, 0.054% to 0.071%, and the runs record gives the
+figure of each level. Each level's sign-off configuration limits the block's
+own drop to 3%, so the share is met by the measured figures and not checked
+by that limit.
 
 11.1 Decoupling
 ---------------
@@ -819,7 +825,8 @@ so it takes
 in each cycle. The cells are timed at the slow corner's 1.08 V, 10% under
 nominal, and the static drop limit takes 3% of that. This plan allows the
 dip at the cells' supply pins the remaining 7%, 84 mV, on the assumption
-that the chip holds the TopMetal1 straps at the nominal 1.20 V. If the
+that the chip's grid keeps to its static share (section 11) and adds no dip
+at the TopMetal1 straps. If the
 whole charge of a cycle comes from capacitance inside the block before
 the supply outside responds, the block needs
 
