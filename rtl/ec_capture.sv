@@ -167,8 +167,18 @@ module ec_capture (
     logic [31:0] bank_read      [BANKS];
 
     for (genvar b = 0; b < BANKS; b++) begin : g_bank
+        // The enable is cleared by the core reset as data, at an edge, so the
+        // SRAM is idle while the reset spreads through the registers that drive
+        // the others. These have no reset, so no reset moves them between edges.
         always_ff @(posedge clk) begin
-            bank_enable[b]    <= access && (access_bank == 2'(b));
+            if (!rst_n) begin
+                bank_enable[b] <= 1'b0;
+            end else begin
+                bank_enable[b] <= access && (access_bank == 2'(b));
+            end
+        end
+
+        always_ff @(posedge clk) begin
             bank_write[b]     <= access_write;
             bank_address[b]   <= access_word;
             bank_data[b]      <= access_data;

@@ -355,7 +355,9 @@ module ec_csr #(
     // ------------------------------------------------------------------------
 
     // Combined command bits are issued one cycle apart in the order ABORT,
-    // START, then LOAD and SNAPSHOT, so that no unit has to rank them.
+    // START, then LOAD and SNAPSHOT, so that no unit has to rank them. A
+    // SNAPSHOT written with LOAD is dropped here, because the load reaches
+    // the tap master a cycle after the snapshot would.
     logic command_write;
     logic start_pending;
     logic load_pending;
@@ -380,7 +382,7 @@ module ec_csr #(
             cmd_abort        <= command_write && access_wdata[3];
             start_pending    <= command_write && access_wdata[0];
             load_pending     <= command_write && access_wdata[1];
-            snapshot_pending <= command_write && access_wdata[2];
+            snapshot_pending <= command_write && access_wdata[2] && !access_wdata[1];
             cmd_start        <= start_pending;
             load_waiting     <= load_pending;
             snapshot_waiting <= snapshot_pending;

@@ -59,11 +59,19 @@ module ec_delay_line (
     logic [31:0] sram_read;
     logic [7:0]  sram_read_unused;
 
-    // No reset here, so a reset cannot move a macro input inside its setup
-    // and hold window
+    // The enable is cleared by the core reset as data, at an edge, so the
+    // SRAM is idle while the reset spreads through the registers that drive
+    // the others. These have no reset, so no reset moves them between edges.
     always_ff @(posedge clk) begin
-        sram_enable <= write_request | read_request | reg_serve;
-        sram_write  <= write_request | (reg_serve & mem_write);
+        if (!rst_n) begin
+            sram_enable <= 1'b0;
+        end else begin
+            sram_enable <= write_request | read_request | reg_serve;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        sram_write <= write_request | (reg_serve & mem_write);
 
         if (write_request) begin
             sram_address <= write_address;

@@ -84,11 +84,16 @@ module ec_rx_in (
     // ------------------------------------------------------------------------
 
     logic signed [11:0] symbol_margin;
+    logic               symbol_late;
 
     // Sample r faults when symbol r + offset has not arrived by its own cycle.
     // The difference is taken modulo 4096 and read as a signed number.
-    assign symbol_margin   = sample_count + offset - symbol_count - 12'(symbol_new);
-    assign ev_stream_fault = accept && cancelling && symbol_margin >= 0;
+    assign symbol_margin = sample_count + offset - symbol_count - 12'(symbol_new);
+
+    // Judged at the transit stage, where the tap master counts the samples
+    // of a load, so that a load accepted with a sample makes it r0 and no
+    // fault
+    assign ev_stream_fault = sample_step && symbol_late && cancelling;
 
     // ------------------------------------------------------------------------
     // Transit register
@@ -97,8 +102,10 @@ module ec_rx_in (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             sample_step <= 1'b0;
+            symbol_late <= 1'b0;
         end else begin
             sample_step <= accept;
+            symbol_late <= symbol_margin >= 0;
         end
     end
 

@@ -25,8 +25,8 @@ module ec_sync_pattern (
     localparam logic [9:0] LAST_SIGN    = 10'd703;
     localparam logic [9:0] PASS_END     = 10'd710;
 
-    localparam logic [8:0] PN511_SEED   = 9'b000000010;
-    localparam logic [5:0] PN63_SEED    = 6'b111001;
+    localparam logic [8:0] PN511_SEED   = 9'b010000000;
+    localparam logic [5:0] PN63_SEED    = 6'b100111;
 
     // ------------------------------------------------------------------------
     // Sequence state

@@ -215,11 +215,19 @@ module ec_tap_master #(
     logic [47:0] sram_data;
     logic [47:0] sram_read;
 
-    // No reset here, so a reset cannot move a macro input inside its setup
-    // and hold window
+    // The enable is cleared by the core reset as data, at an edge, so the
+    // SRAM is idle while the reset spreads through the registers that drive
+    // the others. These have no reset, so no reset moves them between edges.
     always_ff @(posedge clk) begin
-        sram_enable <= burst_read | snap_write | seed_take | reg_serve;
-        sram_write  <= ~burst_read & (snap_write | seed_take | mem_write);
+        if (!rst_n) begin
+            sram_enable <= 1'b0;
+        end else begin
+            sram_enable <= burst_read | snap_write | seed_take | reg_serve;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        sram_write <= ~burst_read & (snap_write | seed_take | mem_write);
 
         if (burst_read || snap_write) begin
             sram_address <= burst_address;

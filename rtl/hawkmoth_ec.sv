@@ -42,7 +42,11 @@ module hawkmoth_ec #(
 
     logic core_rst_n;
 
-    ec_reset_sync u_core_reset (
+    // Asserted at an edge of clk, so that a reset between edges cannot move
+    // the input registers of an SRAM
+    ec_reset_sync #(
+        .ASYNC_ASSERT (1'b0)
+    ) u_core_reset (
         .clk       (clk),
         .rst_in_n  (rst_n),
         .scan_mode (scan_mode),
