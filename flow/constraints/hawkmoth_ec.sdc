@@ -140,8 +140,9 @@ set_input_delay {*}$register_clock -min 0.0               [get_ports {scan_en sc
 set_input_delay 0.0 -clock clk     [get_ports rst_n]
 set_input_delay 0.0 -clock reg_clk [get_ports reg_rst_n]
 
-# Both resets assert asynchronously and release through their own two-stage
-# synchronizers, so one core period bounds their wires and no hold check applies
+# The core reset enters only two-stage synchronizers in clk, on both of its
+# edges, and the register reset asserts asynchronously and releases through
+# its own. One core period bounds their wires and no hold check applies.
 set_max_delay 8.695 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 # No hold check on the asynchronous reset inputs, as above
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]

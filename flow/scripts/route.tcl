@@ -114,7 +114,7 @@ foreach {layer adjustment} $route_adjustments {
 }
 close $settings
 
-file delete -force $build_dir/congestion.rpt $build_dir/congestion_repair.rpt
+file delete -force $build_dir/congestion.rpt $build_dir/congestion_repair.rpt $build_dir/congestion_incremental.rpt
 global_route -congestion_report_file $build_dir/congestion.rpt -congestion_iterations 100 -allow_congestion -verbose
 write_guides $build_dir/first.guide
 write_def $build_dir/global_route.def
@@ -137,6 +137,21 @@ repair_design
 repair_timing {*}$repair_timing_options
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/congestion_repair.rpt
+
+# The incremental route can leave an edge over capacity beside the repaired
+# cells, which a whole route with congestion iterations spreads again
+if {[file exists $build_dir/congestion_repair.rpt]} {
+    file rename -force $build_dir/congestion_repair.rpt $build_dir/congestion_incremental.rpt
+    puts "route: the incremental route overflows, see $build_dir/congestion_incremental.rpt; routing again"
+
+    # The router keeps its markers in the database and writes them again
+    # into a new report, so the old ones go first
+    set markers [$block findMarkerCategory "Global route"]
+    if {$markers ne "NULL"} {
+        odb::dbMarkerCategory_destroy $markers
+    }
+    global_route -congestion_report_file $build_dir/congestion_repair.rpt -congestion_iterations 100 -allow_congestion -verbose
+}
 if {[file exists $build_dir/congestion_repair.rpt]} {
     stop_flow "global route overflows after repair, see $build_dir/congestion_repair.rpt"
 }

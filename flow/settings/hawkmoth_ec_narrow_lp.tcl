@@ -22,3 +22,17 @@ set close_gap_ends 1
 # first global route one track over, with each of five layer adjustments
 # tried; at 0.50 the cells spread and the route has no overflow
 set place_density 0.50
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# The tap-master data bus turns west over the delay line's north-west corner,
+# where the first global route left one horizontal edge one track over with
+# Metal3 at 0.50
+set route_adjustments {
+    Metal2  0.60
+    Metal3  0.45
+    Metal4  0.10
+    Metal5  0.15
+}
