@@ -145,6 +145,15 @@ lassign [macro_box [plan_instance {*}$corner_macro]] x0 y0
 add_blockage [expr {$x0 - $macro_halo - $delay_line_corner}] [expr {$y0 - $macro_pin_halo - $macro_pin_soft}] \
              [expr {$x0 - $macro_halo}] [expr {$y0 + $delay_line_corner}]
 
+# A level may also keep cells off the north-west corner, where the wires
+# between the tap master and the logic south of the north row turn round
+# the macro
+if {[info exists delay_line_north_corner] && $delay_line_north_corner > 0} {
+    lassign [macro_box [plan_instance {*}$corner_macro]] x0 y0 x1 y1
+    add_blockage [expr {$x0 - $macro_halo - $delay_line_north_corner}] [expr {$y1 - $delay_line_north_corner}] \
+                 [expr {$x0 + $delay_line_north_corner}] [expr {$y1 + $macro_halo + $delay_line_north_corner}]
+}
+
 # The channel from the symbol delay line to the notch wall carries the wires
 # between the west leg's north part and the south leg past the macro's east
 # side, so no cells stand in it

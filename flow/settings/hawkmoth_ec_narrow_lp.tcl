@@ -14,6 +14,10 @@ set design_level hawkmoth_ec_narrow_lp
 # north-row macros, above their bodies, 366 um from any spare group
 set close_gap_ends 1
 
+# The first global route left edges one track over at the symbol delay
+# line's north-west corner, with the cells packed up to its halo
+set delay_line_north_corner 30.0
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
@@ -23,16 +27,3 @@ set close_gap_ends 1
 # tried; at 0.50 the cells spread and the route has no overflow
 set place_density 0.50
 
-# ----------------------------------------------------------------------------
-# Routing
-# ----------------------------------------------------------------------------
-
-# The tap-master data bus turns west over the delay line's north-west corner,
-# where the first global route left one horizontal edge one track over with
-# Metal3 at 0.50
-set route_adjustments {
-    Metal2  0.60
-    Metal3  0.45
-    Metal4  0.10
-    Metal5  0.15
-}
