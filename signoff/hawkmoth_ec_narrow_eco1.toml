@@ -47,7 +47,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 12
+max = 19
 
 # ----------------------------------------------------------------------------
 # Macros

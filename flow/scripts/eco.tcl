@@ -196,13 +196,20 @@ proc nearest_group {kinds pins} {
             if {![spare_is_free $group $kind]} { set free 0 }
         }
         if {!$free} continue
-        foreach kind [concat $kinds tie_hi tie_lo0] {
-            foreach iterm [[$block findInst ${group}_$kind] getITerms] {
-                if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
-                    if {![pin_reachable $group $iterm]} {
-                        puts "eco: ${group}_$kind/[[$iterm getMTerm] getName] has no clear Metal2 track"
-                        set free 0
-                    }
+        # The gates' pins, and every pin left on the tie nets, which are
+        # routed again once the fix takes some of their loads
+        set iterms {}
+        foreach kind $kinds {
+            lappend iterms {*}[[$block findInst ${group}_$kind] getITerms]
+        }
+        foreach tie {hi lo0} {
+            lappend iterms {*}[[$block findNet ${group}_const_$tie] getITerms]
+        }
+        foreach iterm $iterms {
+            if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+                if {![pin_reachable $group $iterm]} {
+                    puts "eco: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no clear Metal2 track"
+                    set free 0
                 }
             }
         }
@@ -232,7 +239,7 @@ proc nearest_group {kinds pins} {
 
 # The gates whose inputs the fix rewires, and their paths on release 1.1's
 # extracted wires; eco_finish.tcl reports the same gates after the fix
-set eco_gates {_58457_/Y _30546_/Y _30634_/Y}
+set eco_gates {_58321_/Y _30337_/Y _30415_/X}
 source [file join [file dirname [info script]] eco_timing.tcl]
 report_gate_timing $eco_gates $build_dir/timing_before.rpt
 
@@ -280,49 +287,84 @@ proc join_pin {name net} {
     }
 }
 
-# Clamp into the adapt enable. In the resynthesized revision, the enable's
-# input gains the clamp of either component. The old netlist holds the two
-# clamps as the outputs of the saturation stage's OR gates. The enable's
-# OR-AND gate sets the adapt register on a sample step when neither OR input
-# is high, so one of those inputs takes the clamp through the multiplexer:
-# not clamped selects the old input, clamped the group's tie high
-set clamp_i  [pin_net _51007_/X]
-set clamp_q  [pin_net _35789_/X]
-set enable_pin [low_wired_pin {_58457_/A2 _58457_/A1}]
-set enable   [pin_net $enable_pin]
-set group    [nearest_group {nor2 mux2} [list _51007_/X _35789_/X $enable_pin]]
-set tie_high [pin_net ${group}_tie_hi/L_HI]
+# Clamp into the adapt enable. In the resynthesized revision, the enable
+# takes 0 on a sample step whose residual either component clamps. The
+# netlist holds the inverted clamps of I and Q as inverters after the
+# saturation stage. The enable's D is the NAND of its set term and of its
+# hold term, itself a NAND of the enable and the inverted sample step, so
+# the inverse of the hold term is what the enable must take on a clamp: 0
+# on a sample step, else its own value. The multiplexer passes the old D
+# unless a component clamps. The clamp arrives late in the cycle, so the
+# lighter-loaded inverter of each pair comes first
+set clamp_i_pin [low_wired_pin {_50649_/Y _50648_/Y}]
+set clamp_q_pin [low_wired_pin {_50759_/Y _50774_/Y}]
+set hold_pin    _46038_/Y
+set enable_pin  {u_canceller.u_lms.adapt$_DFFE_PP0P_/D}
+set no_clamp_i  [pin_net $clamp_i_pin]
+set no_clamp_q  [pin_net $clamp_q_pin]
+set hold_term   [pin_net $hold_pin]
+set enable      [pin_net $enable_pin]
+if {![low_wired $hold_term] || ![low_wired $enable]} {
+    stop_flow "eco: the adapt enable's D or hold term is wired above Metal3"
+}
+set group [nearest_group {nand2 inv mux2} [list $clamp_i_pin $clamp_q_pin $hold_pin $enable_pin]]
 
-set no_clamp   [new_net eco_no_clamp]
-set adapt_off  [new_net eco_adapt_off]
-join_pin ${group}_nor2/A  $clamp_i
-join_pin ${group}_nor2/B  $clamp_q
-join_pin ${group}_nor2/Y  $no_clamp
-join_pin ${group}_mux2/S  $no_clamp
-join_pin ${group}_mux2/A1 $enable
-join_pin ${group}_mux2/A0 $tie_high
-join_pin ${group}_mux2/X  $adapt_off
-join_pin $enable_pin      $adapt_off
+set clamp      [new_net eco_clamp]
+set hold       [new_net eco_adapt_hold]
+set adapt_next [new_net eco_adapt_next]
+join_pin ${group}_nand2/A $no_clamp_i
+join_pin ${group}_nand2/B $no_clamp_q
+join_pin ${group}_nand2/Y $clamp
+join_pin ${group}_inv/A   $hold_term
+join_pin ${group}_inv/Y   $hold
+join_pin ${group}_mux2/S  $clamp
+join_pin ${group}_mux2/A0 $enable
+join_pin ${group}_mux2/A1 $hold
+join_pin ${group}_mux2/X  $adapt_next
+join_pin $enable_pin      $adapt_next
 set clamp_group $group
 
-# ID revision bits. Address 0 is decoded once, into bit 0's AND-OR gate and
-# into the other set bits of the ID. Bit 0's term goes to the group's tie
-# low. Bit 1's NOR, whose output is the inverse of the read data, takes
-# address 0 on one of its inputs through the multiplexer
-set address_0 [pin_net _30546_/C1]
-set read_pin  [low_wired_pin {_30634_/A _30634_/B _30634_/C}]
+# ID revision bits. Address 0 is decoded once, and its nets are wired above
+# Metal3, so a group's NAND decodes it again from the two terms of the
+# decoder's NAND (address bits 0 to 1 with 4 to 7, and bits 2 to 3). Bit
+# 0's term of the read data, low on address 0, is held high there by an
+# inverter and an AND-OR-invert gate. Bit 1's read data is set when an AND
+# gate of the inverted register terms is low, so one of its inputs takes
+# its old term through the multiplexer only off address 0, and the tie
+# low on address 0
+set decode_a  [pin_net _30331_/A]
+set decode_b  [pin_net _30331_/B]
+set bit_0_pin _30349_/B
+set bit_0     [pin_net $bit_0_pin]
+set read_pin  [low_wired_pin {_30415_/A _30415_/B _30415_/C}]
 set read_term [pin_net $read_pin]
-set group     [nearest_group {mux2} [list _30546_/C1 $read_pin]]
-set tie_high  [pin_net ${group}_tie_hi/L_HI]
-set tie_low   [pin_net ${group}_tie_lo0/L_LO]
+foreach net [list $decode_a $decode_b $bit_0] {
+    if {![low_wired $net]} {
+        stop_flow "eco: net [$net getName] of the ID change is wired above Metal3"
+    }
+}
+set group   [nearest_group {nand2 inv aoi21 mux2} [list _30331_/A _30331_/B $bit_0_pin $read_pin]]
+set tie_low [pin_net ${group}_tie_lo0/L_LO]
 
-set id_bit_1 [new_net eco_id_bit_1]
-join_pin _30546_/C1       $tie_low
-join_pin ${group}_mux2/S  $address_0
-join_pin ${group}_mux2/A0 $read_term
-join_pin ${group}_mux2/A1 $tie_high
-join_pin ${group}_mux2/X  $id_bit_1
-join_pin $read_pin        $id_bit_1
+set not_address_0 [new_net eco_not_address_0]
+set bit_0_low     [new_net eco_id_bit_0_low]
+set id_bit_0      [new_net eco_id_bit_0]
+set id_bit_1      [new_net eco_id_bit_1]
+join_pin ${group}_nand2/A  $decode_a
+join_pin ${group}_nand2/B  $decode_b
+join_pin ${group}_nand2/Y  $not_address_0
+join_pin ${group}_inv/A    $bit_0
+join_pin ${group}_inv/Y    $bit_0_low
+join_pin ${group}_aoi21/A1 $bit_0_low
+join_pin ${group}_aoi21/A2 $not_address_0
+join_pin ${group}_aoi21/B1 $tie_low
+join_pin ${group}_aoi21/Y  $id_bit_0
+join_pin $bit_0_pin        $id_bit_0
+join_pin ${group}_mux2/S   $not_address_0
+join_pin ${group}_mux2/A0  $tie_low
+join_pin ${group}_mux2/A1  $read_term
+join_pin ${group}_mux2/X   $id_bit_1
+join_pin $read_pin         $id_bit_1
 set id_group $group
 
 foreach name [dict keys $changed_nets] {
