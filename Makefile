@@ -256,10 +256,11 @@ function:
 	$(SIGNOFF_TOOL) run $(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(FUNCTION_JOBS) --out build/signoff/function
 
 # The narrow outline is placed and checked beside the base, and their pins
-# compared, on every change
+# compared, on every change; the fixes get the early check on their netlist
 ci-flow: place equiv early check-floorplan check-floorplan-bad decap-capacitance decap-capacitance-bad
 	$(MAKE) --no-print-directory LEVEL=$(NARROW) place early check-floorplan
 	$(MAKE) --no-print-directory compare-pins compare-pins-bad
+	$(MAKE) --no-print-directory early-eco
 
 # The low-power netlist: gated synthesis, placement, its proof with the
 # gates read as enables, the early checks and the gates' scan hookup, the
@@ -267,6 +268,7 @@ ci-flow: place equiv early check-floorplan check-floorplan-bad decap-capacitance
 # with its bad input (the canceller's proof takes some 40 minutes)
 ci-lp:
 	$(MAKE) --no-print-directory LEVEL=$(BASE)_lp place equiv early check-floorplan check-floorplan-gate-bad
+	$(MAKE) --no-print-directory LEVEL=$(NARROW)_lp place early
 	$(SIGNOFF_TOOL) run signoff/$(BASE)_lp.toml --only lock,design,bench --out build/signoff/bench_lp
 	$(MAKE) --no-print-directory power-patch-proof-ec_lms_tap_writes power-patch-proof-bad
 

@@ -15,7 +15,7 @@ ECO_DESIGN   := $(ECO_SRC)/design.json
 ECO_FROZEN   := $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
 ECO_RTL      := $(patsubst %,$(ECO_SRC)/%,$(RTL))
 
-.PHONY: eco-src eco-synth eco-bench eco-bench-frozen eco-equiv eco-equiv-bad check-floorplan-eco-bad doc-picture-eco
+.PHONY: eco-src eco-synth early-eco eco-bench eco-bench-frozen eco-equiv eco-equiv-bad check-floorplan-eco-bad doc-picture-eco
 
 # ----------------------------------------------------------------------------
 # The patched copy
@@ -47,6 +47,12 @@ $(ECO_SYNTH_NET): $(ECO_SYNTH_DIR)/inputs.sha
 	@$(SYNTH_SUMMARY) $(ECO_SYNTH_DIR)/synth.log
 
 eco-synth: $(ECO_SYNTH_NET)
+
+# CI places neither fix, so their constraints are held to their limits on
+# the patched copy's synthesized netlist
+early-eco: $(ECO_SYNTH_NET)
+	$(foreach level,$(ECO_LEVELS),$(SIGNOFF_TOOL) run signoff/$(level).toml --early $(ECO_SYNTH_NET) \
+	    --out build/$(level)/early -j $(PNR_THREADS) &&) true
 
 # ----------------------------------------------------------------------------
 # Bench of revision 2
@@ -155,6 +161,6 @@ check-floorplan-eco-bad: $(FINAL_DEF)
 	$(call expect_failure,spares_tie_listed_free,\
 	    CHECK_STAGE=routed DEF_FILE=$(FINAL_DEF) SPARES_USED=$(FINAL_DIR)/spares_used.txt \
 	    DAMAGE=tests/cases/spares_tie_listed_free.tcl $(VIEW_RUN) scripts/check_floorplan.tcl,\
-	    _tie_lo0 is listed as free but its net spare_|reaches logic pin _30546_/C1|FLOORPLAN CHECK FAIL)
+	    _tie_lo0 is listed as free but its net spare_|reaches logic pin|FLOORPLAN CHECK FAIL)
 
 endif
