@@ -44,7 +44,7 @@ export LAYOUT_SETTINGS := $(SETTINGS)
 
 .PHONY: all synth counts floorplan place early equiv check-floorplan congestion picture doc-picture-placed \
         decap-capacitance decap-capacitance-bad \
-        bench function ci ci-flow ci-lp test-checks test-flow-checks check-floorplan-bad clean FORCE \
+        bench function reset-edges reset-edges-bad ci ci-flow ci-lp test-checks test-flow-checks check-floorplan-bad clean FORCE \
         compare-pins compare-pins-bad
 .DELETE_ON_ERROR:
 
@@ -272,7 +272,24 @@ ci-lp:
 	$(SIGNOFF_TOOL) run signoff/$(BASE)_lp.toml --only lock,design,bench --out build/signoff/bench_lp
 	$(MAKE) --no-print-directory power-patch-proof-ec_lms_tap_writes power-patch-proof-bad
 
-ci: function eco-bench eco-bench-frozen ci-flow ci-lp
+# The reset edge run compares a second DUT's SRAM inputs after a core reset,
+# in a build of the bench that sign-off never reads; its bad input is the
+# core reset asserted asynchronously
+RESET_EDGE_CASE := build/cases/reset_async_assert
+RESET_EDGE_BAD_RUN = $(MAKE) --no-print-directory -f tb/bench.mk bench-reset-edges BENCH_DIR=$(RESET_EDGE_CASE)/tb \
+                     RTL_FILES="$(addprefix $(RESET_EDGE_CASE)/,$(RTL))"
+
+reset-edges:
+	$(MAKE) --no-print-directory -f tb/bench.mk bench-reset-edges
+
+reset-edges-bad:
+	@rm -rf $(RESET_EDGE_CASE)
+	@mkdir -p $(RESET_EDGE_CASE)
+	cp -r rtl $(RESET_EDGE_CASE)/
+	patch -s -d $(RESET_EDGE_CASE) -p1 < tests/cases/reset_async_assert.patch
+	$(call expect_failure,reset_async_assert,$(RESET_EDGE_BAD_RUN),differ from the twin|run reset_edges: FAIL)
+
+ci: function reset-edges reset-edges-bad eco-bench eco-bench-frozen ci-flow ci-lp
 
 # ----------------------------------------------------------------------------
 # Bad inputs
