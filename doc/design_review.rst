@@ -56,14 +56,15 @@ R4   A register reset while the core waits on a   serious  Held fields without r
                                                                                                   cycle after it ends
 
 R5   A core reset while the acknowledge crosses   serious  Core side of the handshake cleared by  test=core_reset: core
-     to reg_clk clears the read data, and reg_ack          reg_rst_n, not rst_n. Macro enable     reset alone in mid-
-     still rises with data 0. A core reset near a          registers without reset (Plan 5, 7).   traffic, across reads and
-     macro clock edge can move A_MEN or A_WEN                                                     memory window accesses,
-     inside the setup and hold window.                                                            then a sample and an
-                                                                                                  access in the first cycle
+     to reg_clk clears the read data, and reg_ack          reg_rst_n, not rst_n. The core reset   reset alone in mid-
+     still rises with data 0. A core reset near a          asserted at an edge of clk, macro      traffic, across reads and
+     macro clock edge can move A_MEN or A_WEN              input registers without reset, and     memory window accesses,
+     inside the setup and hold window.                     each enable register cleared by the    then a sample and an
+                                                           reset as data (Plan 5, 7; R46).        access in the first cycle
                                                                                                   after it ends.
                                                                                                   test=limits: in a
-                                                                                                  correlation
+                                                                                                  correlation.
+                                                                                                  reset_edges (R46)
 
 R6   The estimator reads its settings live. A     serious  Settings copied at the start, invalid  test=settings,
      larger lag count adds fields into unwritten           values clamped and flagged, step       test=limits
@@ -295,7 +296,51 @@ R42  No test reset the core while the estimator   minor    Tests of both from th
                                                            change no output.                      block proofs (run 012)
 ==== ============================================ ======== ====================================== ==========================
 
-6 Coverage
+6 Faults of the delivered function
+==================================
+
+Four faults of revision 1, revision 2 and the low-power levels broke the
+requirements, the ATSC standard or the interface specification, and each
+was mended in the RTL, after which all six levels were laid out and signed
+off again (run 013). They are listed in the following table in the same
+form, with the test of each, which fails on the RTL before the mend, and
+with the two cases of the flow that the mended netlist raised.
+
+==== ============================================ ======== ====================================== ==========================
+Case Failing case                                 Severity Fix                                    Covered by
+==== ============================================ ======== ====================================== ==========================
+R43  The field-sync sequences started from the    serious  The standard's start values in the     Every run: the first 16
+     standard's pre-loads read in the wrong                RTL, the reference model and           bits of each sequence
+     order, 13 and 12 bits late, so the profile            Interface 3.3.                         against the standard;
+     peaked about 13 lags early and the seeds                                                     test=fullscale: one path
+     added a second echo.                                                                         at lag 50; bad input
+                                                                                                  sync_pattern_released
+R44  CMD with LOAD and SNAPSHOT in one write      serious  The command register drops a SNAPSHOT  test=snapshot: LOAD with
+     started the snapshot, which copied the                written with LOAD (Interface 6.2).     SNAPSHOT on an adapting
+     working taps over the host's tap set, and                                                    canceller; bad input
+     then loaded the copy.                                                                        load_snapshot_released
+R45  A load accepted in the cycle of a sample's   minor    The stream fault is judged at the      test=errors: CMD.LOAD at
+     accept made that sample r0 and also a                 transit stage, where the tap master    every cycle of a sample
+     stream fault.                                         counts the load's samples              period; bad input
+                                                           (Interface 3.2).                       stream_fault_r0_released
+R46  A core reset between two edges cleared the   minor    The core reset is asserted through     reset_edges: a second DUT,
+     registers that drive the SRAM input                   its synchronizer at an edge of clk,    SRAM inputs compared after
+     registers, so a write could be made or                and each SRAM's enable register takes  a reset in each of nine
+     moved inside the setup window of the next             the reset as data (Plan 5, 7,          activities; bad input
+     edge.                                                 Interface 7).                          reset_async_assert
+R47  The metal-only fix named gates of release    minor    The gates found again in the mended    Equivalence of each routed
+     1.1's synthesis, which the mended netlist             netlist, seven spare gates and 19      fix with the patched RTL;
+     renamed, and the address 0 decode and the             nets, every changed net on Metal1 to   sign-off frozen and goals
+     adapt enable's set term are wired above               Metal3 (Plan 14).                      (run 013)
+     Metal3 there.
+R48  The incremental global route after repair    minor    The route stage routes the whole       Route stage of
+     left one edge one track over in                       design again when the incremental      ``hawkmoth_ec_lp``; first
+     ``hawkmoth_ec_lp``, and the first global              route overflows, and the second        global route of
+     route of ``hawkmoth_ec_narrow_lp`` one at             outline keeps cells off a 30 um band   ``hawkmoth_ec_narrow_lp``
+     the delay line's north-west corner.                   round that corner (Plan 15.5).         (run 013)
+==== ============================================ ======== ====================================== ==========================
+
+7 Coverage
 ==========
 
 Every serious case is covered by a bench run or a flow check. The assertion

@@ -120,17 +120,21 @@ Port          Rate      Notes
 ============= ========= ====================================================
 ``clk``       115 MHz   Core clock, 8.695 ns, timed at the slow corner
 ``reg_clk``   25 MHz    Register port clock, asynchronous to ``clk``
-``rst_n``     async     Core reset, active low
+``rst_n``     async     Core reset, active low, asserted for at least two
+                        ``clk`` periods (17.4 ns)
 ``reg_rst_n`` async     Register port reset, active low, asserted for at
                         least one ``reg_clk`` period (40 ns)
 ============= ========= ====================================================
 
-Both resets are asserted asynchronously and released through a two-stage
-synchronizer inside the block, so the chip may release them at any time.
-Either reset can be applied alone, and the outcome of each is defined in the
+Both resets pass a two-stage synchronizer inside the block, so the chip may
+assert and release them at any time. ``rst_n`` is synchronized on both
+edges and takes effect at the second rising edge of ``clk`` after it falls,
+so that a reset never moves an SRAM input between clock edges. ``reg_rst_n``
+is asserted asynchronously and released through its synchronizer. Either
+reset can be applied alone, and the outcome of each is defined in the
 interface specification, section 7. ``reg_rst_n`` is also sampled by the
-core clock, which is why its assertion must last one ``reg_clk`` period. Both
-clocks must run while the resets are asserted at power-up.
+core clock, which is why its assertion must last one ``reg_clk`` period.
+Both clocks must run while the resets are asserted, at power-up too.
 
 The register port crosses into the core by a four-phase handshake inside the
 block. The host holds ``reg_write``, ``reg_addr`` and ``reg_wdata`` with
@@ -248,7 +252,8 @@ DEF and GDS of its ECO level (``build/hawkmoth_ec_eco1/final`` and
 the narrow one. They hold the same files as section 7. In the spares list
 the gates that the fix uses are marked ``revision 2``, and so is every tie
 whose net reaches the logic or a used gate, with the pin that it holds
-(for example ``revision 2, tie of _30546_/C1``); the rest are ``free``.
+(for example ``revision 2, tie of spare_034_aoi21/B1, spare_034_mux2/A0``);
+the rest are ``free``.
 The spare lists of release 1.2 showed these ties as free, and were
 corrected after its release runs. ``spares_left.rpt`` beside the final
 database counts the free gates by ninth of the core for the next fix.

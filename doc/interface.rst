@@ -137,12 +137,13 @@ k           Length     Content
 =========== ========== ==================================================
 
 The table above uses the two sequences defined here. PN511 starts with
-a(0..8) = 0, 1, 0, 0, 0, 0, 0, 0, 0 and continues with
-a(n) = a(n-2) xor a(n-3) xor a(n-5) xor a(n-6) xor a(n-8) xor a(n-9), the
-generator x^9 + x^7 + x^6 + x^4 + x^3 + x + 1. PN63 starts with
-c(0..5) = 1, 0, 0, 1, 1, 1 and continues with c(n) = c(n-5) xor c(n-6), the
-generator x^6 + x + 1. The parity is the ``tx_parity`` of the sync symbol
-that starts the field.
+a(0..8) = 0, 0, 0, 0, 0, 0, 0, 1, 0 and continues with a(n) = a(n-2) xor
+a(n-3) xor a(n-5) xor a(n-6) xor a(n-8) xor a(n-9), the generator
+x^9 + x^7 + x^6 + x^4 + x^3 + x + 1. PN63 starts with c(0..5) = 1, 1, 1, 0,
+0, 1 and continues with c(n) = c(n-5) xor c(n-6), the generator x^6 + x + 1.
+PN511 then begins 0000 0001 0111 1111 1100 1010 and PN63 begins
+1110 0100 1011 0111, as the standard prints them. The parity is the
+``tx_parity`` of the sync symbol that starts the field.
 
 In the transmitted field-sync segment these signs are sent at levels of +5
 and -5. The seed scale of section 4.5 assumes those levels.
@@ -525,19 +526,25 @@ of such a tap master word sets ``MEM_DATA_HI`` to 0.
 7 Resets
 ========
 
-Both resets are active low, asserted asynchronously and released through a
-two-stage synchronizer in their own clock domain. Each must last at least one
-period of its own clock, and both clocks must run while the resets are
-asserted at power-up, because the core side of the register handshake is
-cleared synchronously.
+Both resets are active low. The core reset (``rst_n``) is asserted and
+released through a two-stage synchronizer in ``clk``, so it takes effect at
+the second rising edge of ``clk`` after ``rst_n`` falls. It must last at
+least two periods of ``clk``. The register reset (``reg_rst_n``) is asserted
+asynchronously and released through a two-stage synchronizer in
+``reg_clk``, and must last at least one period of ``reg_clk``. Both clocks
+must run while the resets are asserted, at power-up too, because the core
+reset is taken at edges of ``clk`` and the core side of the register
+handshake is cleared synchronously.
 
-A core reset alone (``rst_n``) clears the canceller, the estimator and the
-registers. While it is asserted, and until its release has passed the
-synchronizer, samples and symbols are ignored and ``out_valid`` is low. A
-register access that arrives then, or is in flight, is acknowledged only after
-the core leaves reset and is then performed on the registers' reset values.
-An acknowledge that was already crossing to the register clock completes with
-its data.
+A core reset alone clears the canceller, the estimator and the registers.
+From the edge at which it takes effect until its release has passed the
+synchronizer, samples and symbols are ignored and ``out_valid`` is low. An
+SRAM access that the block registered up to that edge completes whole, and
+no SRAM is accessed after it until the release, so no memory word changes
+otherwise. A register access that arrives then, or is in flight, is
+acknowledged only after the core leaves reset and is then performed on the
+registers' reset values. An acknowledge that was already crossing to the
+register clock completes with its data.
 
 A register reset alone (``reg_rst_n``) lowers ``reg_ack`` and drops the access
 in flight on the port side. If the core has already started a memory access
@@ -558,9 +565,29 @@ the reset.
 8 Revisions
 ===========
 
-Revision 2 is a change of metal on revision 1's layout. It differs from
-revision 1 in the two points of the following table, and in nothing else
-that this document specifies.
+The block is delivered as six levels in two revisions and two outlines,
+listed in the following table. Every level behaves as this document
+specifies, with the field-sync pattern of section 3.3, the stream faults
+and load outcomes of sections 3.2, 6.2 and 6.3, and the core reset of
+section 7.
+
+=========================== ======== ======== ===============================
+Level                       Revision Outline  Netlist
+=========================== ======== ======== ===============================
+``hawkmoth_ec``             1        Base     Synthesized from the RTL
+``hawkmoth_ec_narrow``      1        Narrow   That of ``hawkmoth_ec``
+``hawkmoth_ec_eco1``        2        Base     ``hawkmoth_ec``'s, changed in
+                                              metal
+``hawkmoth_ec_narrow_eco1`` 2        Narrow   ``hawkmoth_ec_narrow``'s,
+                                              changed in metal
+``hawkmoth_ec_lp``          2        Base     Low-power synthesis
+``hawkmoth_ec_narrow_lp``   2        Narrow   That of ``hawkmoth_ec_lp``
+=========================== ======== ======== ===============================
+
+Revision 2 is a change of metal on revision 1's layout, and the low-power
+levels are a new synthesis of it with clock gates, of the same function.
+It differs from revision 1 in the two points of the following table, and
+in nothing else that this document specifies.
 
 ======== ============ ========================================================
 Revision ``ID``       LMS update from a clamped residual

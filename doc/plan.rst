@@ -382,8 +382,13 @@ The following rules apply to all macros.
 * Read data is registered at the macro's pin edge with no logic in between,
   and inputs are launched from registers beside the macro (section 12.2).
 
-* Registers that drive ``A_MEN`` or ``A_WEN`` have no asynchronous reset, so
-  a reset cannot move an enable inside the macro's setup and hold window.
+* The registers in front of a macro have no asynchronous reset, and the core
+  reset reaches the logic that drives them only at an edge of ``clk``
+  (section 7), so a reset cannot move a macro input between edges. The
+  register that drives ``A_MEN`` is cleared by the core reset as data, so
+  the macro is idle from the edge after the reset takes effect, while the
+  reset spreads through its tree and the other input registers may take
+  mixed values.
 
 * The BIST inputs are tied off and ``A_DLY`` is tied to 1.
 
@@ -420,14 +425,15 @@ The tree step is not part of the flow yet.
 7 Resets
 ========
 
-Both resets are active low, asserted asynchronously and released through a
-two-stage synchronizer. The following table lists the reset paths.
+Both resets are active low and pass a two-stage synchronizer. The core reset
+is asserted as well as released through its synchronizer, and the register
+reset is asserted asynchronously. The following table lists the reset paths.
 
 =================== ============ =================== ===========================
 Source              Clock        Synchronizer        Clears
 =================== ============ =================== ===========================
-``rst_n``           ``clk``      ``ec_reset_sync``   Canceller, estimator,
-                                                     core registers
+``rst_n``           ``clk``      ``ec_reset_sync``,  Canceller, estimator,
+                                 both edges          core registers
 ``reg_rst_n``       ``reg_clk``  ``ec_reset_sync``   Port logic
 ``reg_rst_n``       ``clk``      ``ec_sync``         Core side of the
                                                      handshake, as a
@@ -443,7 +449,20 @@ period (40 ns, 4.6 core cycles), which the two core stages always sample.
 While the core is in reset the handshake is held, so a request waits and is
 served after the core leaves reset.
 
-The held request fields and the registers that drive macro enables have no
+The core reset's synchronizer takes ``rst_n`` into its first stage as data
+(``ASYNC_ASSERT`` = 0), so the reset takes effect just after the second
+rising edge of ``clk`` after ``rst_n`` falls, and ``rst_n`` must last two
+``clk`` periods. Every register that it clears then changes only after an
+edge, and so does every input of the registers in front of the macros. An
+asynchronous assertion would clear the registers that drive those inputs
+between two edges, inside the setup window of the next one, where a macro
+could take a write that no unit made, or a write at an address mixed from
+two. The reset tree then spreads the reset through the registers within
+the cycle after that edge; its timing to the macro enable registers, which
+take the reset as data (section 5), is an ordinary setup path, and its
+recovery and removal are checked at every register.
+
+The held request fields and the macro input registers have no asynchronous
 reset. In the test modes ``scan_mode`` bypasses both ``ec_reset_sync``
 instances, and the resets come straight from their ports.
 
@@ -927,12 +946,13 @@ route this RTL, and the runs record gives their slack.
 ========
 
 The first estimate was about 31,000 cells: 27,100 in the units and about
-2,960 buffers on the wide nets below. The frozen RTL at ``LANES`` = 10, the
-smallest accepted value, synthesizes to 38,726 cells (flat netlist), and
-the plan is corrected to that figure. The following table gives the
-estimate by unit beside the count of the frozen RTL, from a synthesis that
-keeps the unit borders (``make counts``), so its total exceeds the flat
-netlist.
+2,960 buffers on the wide nets below. The RTL at ``LANES`` = 10, the
+smallest accepted value, synthesizes to 38,686 cells (flat netlist), and
+the plan is corrected to that figure. The specification's size check
+allows 1.5 times the planned 31,000, 46,500 cells. The following table
+gives the estimate by unit beside the count of the RTL as frozen before
+its four mends (run 013), from a synthesis that keeps the unit borders
+(``make counts``), so its total exceeds the flat netlist.
 
 ==================================================== ======== ======== ===== ===============================
 Plan group                                           Estimate Counted  Ratio Where the estimate was low
@@ -988,8 +1008,8 @@ section 10.1 first assumed after the tree.
 ===============================
 
 Revision 2 changes two points of the function (interface specification,
-section 8) by a change of metal on the final databases of release 1.1, in
-both outlines. The frozen RTL, bench and flow still build release 1.1. The
+section 8) by a change of metal on the final databases of the revision-1
+levels, in both outlines. The RTL, bench and flow build revision 1. The
 change is kept as a patch of the RTL and a patch of the bench and its
 reference model (``eco/``), which make applies to a copy under ``build/``.
 
@@ -999,41 +1019,52 @@ reference model (``eco/``), which make applies to a copy under ``build/``.
 In the patched RTL the subtract stage gives the clamp of either component,
 and the LMS joins its inverse to the input of the adapt enable, which loads
 on the same sample step as the residual registers. No register is added.
-The resynthesized copy shows which nets of the release 1.1 netlist carry
-the terms that the fix needs:
+The resynthesized copy and the truth tables of the revision-1 netlist's
+gates show which of its nets carry the terms that the fix needs:
 
-* The clamps of I and Q are the outputs of the two OR gates of the
-  saturation stage (``_51007_`` and ``_35789_``), which feed the residual
-  multiplexers.
-* The adapt enable's input is an OR-AND gate (``_58457_``), which sets the
-  enable on a sample step only when both its OR inputs are low. One of
-  them takes the clamp through a multiplexer, whose select is the NOR of
-  the two clamps, and whose other input is the group's tie high.
-* Address 0 is decoded once, into the AND-OR gate of ``ID`` bit 0
-  (``_30546_``) and into the other set bits of ``ID``. Bit 0's term goes
-  to a tie low. Bit 1 of the read data is the inverse of a NOR
-  (``_30634_``), one of whose inputs takes address 0 through a
-  multiplexer whose other input is a tie high.
+* The clamps of I and Q select the residual multiplexers of the saturation
+  stage. Each is inverted by two inverters (``_50648_`` and ``_50649_``
+  for I, ``_50759_`` and ``_50774_`` for Q). A NAND of one inverter of
+  each gives the clamp.
+* The adapt enable's D is a NAND (``_58321_``) of its hold term and of its
+  set term. The hold term is a NAND (``_46038_``) of the enable and the
+  inverted sample step, so its inverse is what the enable must take on a
+  clamped residual: 0 on a sample step and its own value otherwise. A
+  multiplexer whose select is the clamp takes the enable's D from the old
+  net or from that inverse.
+* Address 0 is decoded by a NAND (``_30331_``) of two partial decodes,
+  whose outputs are wired above Metal3, so a spare NAND decodes it again
+  from the same two terms. Bit 0 of the read data takes its ``ID`` term in
+  an AND-OR-invert gate (``_30337_``), whose output, low on address 0,
+  reaches the read register through ``_30349_``. That pin takes the
+  output through an inverter and an AND-OR-invert gate, which hold it
+  high on address 0. Bit 1 of the read data is set when an AND gate of the
+  inverted register terms (``_30415_``) is low, so one of its inputs takes
+  its old term through a multiplexer off address 0 and a tie low on it.
 
 The synthesis names stand in both outlines, since the second outline
-reads the base's netlist. The fix needs three spare gates: a ``nor2`` and a
-``mux2`` of one group for the clamp, and a ``mux2`` of another for ``ID``.
-The equivalence check of the routed netlist against the patched RTL runs
-in the ECO stage, and sign-off proves the netlist against the patched
-copy's synthesis and its RTL.
+reads the base's netlist. The fix needs seven spare gates: a ``nand2``,
+an ``inv`` and a ``mux2`` of one group for the clamp, and a ``nand2``, an
+``inv``, an ``aoi21`` and a ``mux2`` of another for ``ID``. The
+equivalence check of the routed netlist against the patched RTL runs in
+the ECO stage, and sign-off proves the netlist against the patched copy's
+synthesis and its RTL.
 
 14.2 Spares and routing
 -----------------------
 
 The ECO script finds the spare gates by query: the free group nearest to
-the pins that its gates join, by the sum of the distances. Of the two
-inputs of the OR-AND gate, and the three of the NOR, it takes the first
-whose net is wired on Metal1 to Metal3 alone, because every changed net is
-routed again from the start on those layers. The spare pins were open when
-release 1.1 was routed, so its wiring runs over some of them. A group is
-taken only if each pin that the fix uses has a Metal2 track over it that is
-clear of other nets along the pin, because the router reaches a Metal1 pin
-through a Via1 on such a track and cannot move the held wiring.
+the pins that its gates join, by the sum of the distances. Of each pair of
+clamp inverters, and of the three inputs of the AND gate of bit 1, it
+takes the first whose net is wired on Metal1 to Metal3 alone, because
+every changed net is routed again from the start on those layers, and it
+stops when a net that it must change is wired higher. The spare pins were
+open when revision 1 was routed, so its wiring runs over some of them. A
+group is taken only if each pin that the fix uses, and each pin left on
+the group's tie nets, has a Metal2 track over it that is clear of other
+nets along the pin, because the router reaches a Metal1 pin through a
+Via1 on such a track and cannot move the held wiring. The tie nets are
+routed again once the fix takes some of their loads.
 
 The fix removes no filler and runs no detailed placement or filler step,
 because the decap cells are fillers to those commands and cannot go back
@@ -1049,39 +1080,39 @@ bound on ``nets_rerouted`` in each ECO configuration is this count.
 ===================================== ==== ===========================================
 Change                                Nets Nets
 ===================================== ==== ===========================================
-Clamp into the adapt enable           7    Two clamps and the enable's old input, each
-                                           with a pin more or less; two new nets; the
+Clamp into the adapt enable           9    Two inverted clamps, the hold term and the
+                                           enable's old D, each with a pin more or
+                                           less; three new nets; the group's tie high
+                                           and tie low
+``ID`` bits 0 and 1                   10   The two partial decodes, bit 0's term and
+                                           the AND gate's old input; four new nets; the
                                            group's tie high and tie low
-``ID`` bits 0 and 1                   5    Address 0 and the NOR's old input; one new
-                                           net; the group's tie high and tie low
-Total                                 12
+Total                                 19
 ===================================== ==== ===========================================
 
 The fix changes five masks: Metal1, Via1, Metal2, Via2 and Metal3. The
 cells, fill and decap stay in their places, and the wires and vias from
-Via3 upward stay as release 1.1 has them.
+Via3 upward stay as revision 1 has them.
 
 14.3 Timing of the new paths
 ----------------------------
 
-The clamp arrives at the slow corner about 8.1 ns after the clock edge, and
-its residual registers have 1.4 ns of slack in release 1.1, so the clamp is
-among the latest signals of its cycle. The adapt enable's register stands
-near them, with 4.8 ns of slack on its own path. The fix adds a NOR and a
-multiplexer of drive strength 1 in one group, with the wires out to the
-group and back, and no buffer can be added. By section 10.6 that costs
-about 0.09 ns a gate and 2.65 ps/um of distance, 0.76 ns for a group at
-the 220 um reach, which leaves the path about 0.6 ns of slack. A
-``mux2_1`` is slower than the ``nand2_1`` of that estimate, so the path is
-read, not estimated: setup at the slow corner on the extracted ECO route,
-and hold at the fast corner. The address path of ``ID`` has several
+The clamp is among the latest signals of its cycle. At the slow corner the
+OR gate of the I clamp switches 8.95 ns after the launching edge, which
+reaches its register 2.39 ns late, in the base outline. The fix adds a
+NAND and a multiplexer of drive strength 1 to the adapt enable's D, with
+the wires out to the group and back, and no buffer can be added, so the
+path is read, not estimated: setup at the slow corner on the extracted ECO
+route, and hold at the fast corner. Of each pair of clamp inverters the
+lighter-loaded one is tried first, since the other left the path 14 ps
+short in the base outline. The address path of ``ID`` has several
 nanoseconds of slack.
 
 14.4 Hand-off
 -------------
 
 The chip receives for each outline the final DEF, GDS and views of its ECO
-level, which differ from release 1.1 in the five masks of section 14.2
+level, which differ from revision 1 in the five masks of section 14.2
 alone, so the chip's other masks, its abstract of the block and its pin
 plan stay as they are. A host tells the revisions apart by the low byte
 of ``ID``: 0x01 for revision 1 and 0x02 for revision 2.
@@ -1239,7 +1270,7 @@ the gated netlist is made against it.
 15.5 Layout
 -----------
 
-Each level is a drop-in for its release 1.1 outline: the outline, macro
+Each level is a drop-in for its revision-1 outline: the outline, macro
 places, supply grid, pin places, layers and order, and the spare-group
 rule are those of ``hawkmoth_ec`` and ``hawkmoth_ec_narrow``, and the pins
 are compared with them. The netlist is smaller by the hold multiplexers
@@ -1248,12 +1279,15 @@ that sized these outlines. The outline is the chip's and the cells are not
 padded, so the floorplan check reports the utilization of these levels
 and does not hold it.
 
-Two settings differ from the outlines of release 1.1. In the base outline
+Three settings differ from the revision-1 outlines. In the base outline
 the first global route left one edge one track over near (1325, 1188) um,
 and Metal2 keeps back 0.55 of its tracks instead of 0.60. In the second
 outline the lane taps at the tap master's pins left three edges one track
 over with each of five layer adjustments, and global placement targets a
-density of 0.50 instead of 0.55.
+density of 0.50 instead of 0.55. The second outline also keeps cells off
+a 30 um band round the symbol delay line's north-west corner, where the
+wires between the tap master and the logic south of the north row turn
+round the macro and the first global route left one edge one track over.
 
 The tree is built through the gates, each gate placed with its flops, and
 timing is repaired as before, hold included. Cells are downsized only by
