@@ -185,7 +185,7 @@ proc pin_reachable {group iterm} {
 # The free group nearest to the pins that its gates join, by the sum of
 # the distances from each gate kind to those pins, among the groups whose
 # pins for this change the router can reach
-proc nearest_group {kinds pins} {
+proc nearest_group {kinds pins {required 1}} {
     set block [ord::get_db_block]
     set best ""
     set best_distance 1e18
@@ -227,10 +227,24 @@ proc nearest_group {kinds pins} {
             set best_distance $distance
         }
     }
-    if {$best eq ""} {
+    if {$best eq "" && $required} {
         stop_flow "eco: no free spare group holds $kinds"
     }
     return $best
+}
+
+# Wire of a path through one gate of a group: from the farthest of its
+# inputs to the gate, and from the gate to its load
+proc path_length {group kind inputs load} {
+    set block [ord::get_db_block]
+    lassign [pin_place [lindex [[$block findInst ${group}_$kind] getITerms] 0]] gate_x gate_y
+    set length 0
+    foreach pin $inputs {
+        lassign [pin_place [find_pin $pin]] x y
+        set length [expr {max($length, abs($gate_x - $x) + abs($gate_y - $y))}]
+    }
+    lassign [pin_place [find_pin $load]] x y
+    return [expr {$length + abs($gate_x - $x) + abs($gate_y - $y)}]
 }
 
 # ----------------------------------------------------------------------------
@@ -288,40 +302,64 @@ proc join_pin {name net} {
 }
 
 # Clamp into the adapt enable. In the resynthesized revision, the enable
-# takes 0 on a sample step whose residual either component clamps. The
-# netlist holds the inverted clamps of I and Q as inverters after the
-# saturation stage. The enable's D is the NAND of its set term and of its
-# hold term, itself a NAND of the enable and the inverted sample step, so
-# the inverse of the hold term is what the enable must take on a clamp: 0
-# on a sample step, else its own value. The multiplexer passes the old D
-# unless a component clamps. The clamp arrives late in the cycle, so the
-# lighter-loaded inverter of each pair comes first
+# takes 0 on a sample step whose residual either component clamps, and
+# keeps its D otherwise. The netlist holds the inverted clamps of I and Q
+# as inverters after the saturation stage, and the inverted sample step as
+# an inverter of its register, so an AND-OR-invert gate of the three gives
+# the clamp on a sample step. Either a NOR of it and of the inverted old D
+# (a NAND with both inputs on that net) gives the new D, or a multiplexer
+# takes the old D or a tie low. The clamp arrives late in the cycle, so
+# the lighter-loaded inverter of each pair comes first. The multiplexer
+# drives a long wire faster, so the NOR is taken only in another group
+# whose wire from the clamps to the enable is shorter
 set clamp_i_pin [low_wired_pin {_50649_/Y _50648_/Y}]
 set clamp_q_pin [low_wired_pin {_50759_/Y _50774_/Y}]
-set hold_pin    _46038_/Y
+set no_step_pin _29842_/Y
 set enable_pin  {u_canceller.u_lms.adapt$_DFFE_PP0P_/D}
 set no_clamp_i  [pin_net $clamp_i_pin]
 set no_clamp_q  [pin_net $clamp_q_pin]
-set hold_term   [pin_net $hold_pin]
+set no_step     [pin_net $no_step_pin]
 set enable      [pin_net $enable_pin]
-if {![low_wired $hold_term] || ![low_wired $enable]} {
-    stop_flow "eco: the adapt enable's D or hold term is wired above Metal3"
+if {![low_wired $no_step] || ![low_wired $enable]} {
+    stop_flow "eco: the inverted sample step or the adapt enable's D is wired above Metal3"
 }
-set group [nearest_group {nand2 inv mux2} [list $clamp_i_pin $clamp_q_pin $hold_pin $enable_pin]]
 
-set clamp      [new_net eco_clamp]
-set hold       [new_net eco_adapt_hold]
+# The groups go by the clamp's path alone, since the step is early
+set clamp_pins [list $clamp_i_pin $clamp_q_pin]
+set nor_group  [nearest_group {aoi21 nand2 nor2} [concat $clamp_pins [list $enable_pin]] 0]
+set mux_group  [nearest_group {aoi21 mux2} [concat $clamp_pins [list $enable_pin]] 0]
+set nor_length [expr {$nor_group eq "" ? 1e18 : [path_length $nor_group nor2 $clamp_pins $enable_pin]}]
+set mux_length [expr {$mux_group eq "" ? 1e18 : [path_length $mux_group mux2 $clamp_pins $enable_pin]}]
+if {$nor_group eq "" && $mux_group eq ""} {
+    stop_flow "eco: no free spare group holds the clamp's gates"
+}
+
+set clamp_step [new_net eco_clamp_step]
 set adapt_next [new_net eco_adapt_next]
-join_pin ${group}_nand2/A $no_clamp_i
-join_pin ${group}_nand2/B $no_clamp_q
-join_pin ${group}_nand2/Y $clamp
-join_pin ${group}_inv/A   $hold_term
-join_pin ${group}_inv/Y   $hold
-join_pin ${group}_mux2/S  $clamp
-join_pin ${group}_mux2/A0 $enable
-join_pin ${group}_mux2/A1 $hold
-join_pin ${group}_mux2/X  $adapt_next
-join_pin $enable_pin      $adapt_next
+if {$nor_group ne $mux_group && $nor_length < $mux_length} {
+    set group $nor_group
+    set enable_low [new_net eco_adapt_low]
+    join_pin ${group}_nand2/A $enable
+    join_pin ${group}_nand2/B $enable
+    join_pin ${group}_nand2/Y $enable_low
+    join_pin ${group}_nor2/A  $clamp_step
+    join_pin ${group}_nor2/B  $enable_low
+    join_pin ${group}_nor2/Y  $adapt_next
+} else {
+    set group $mux_group
+    set tie_low [pin_net ${group}_tie_lo0/L_LO]
+    join_pin ${group}_mux2/S  $clamp_step
+    join_pin ${group}_mux2/A0 $enable
+    join_pin ${group}_mux2/A1 $tie_low
+    join_pin ${group}_mux2/X  $adapt_next
+}
+join_pin ${group}_aoi21/A1 $no_clamp_i
+join_pin ${group}_aoi21/A2 $no_clamp_q
+join_pin ${group}_aoi21/B1 $no_step
+join_pin ${group}_aoi21/Y  $clamp_step
+join_pin $enable_pin       $adapt_next
+puts [format "eco: clamp path %.0f um through a NOR, %.0f um through a multiplexer" \
+    [expr {$nor_length / double($dbu)}] [expr {$mux_length / double($dbu)}]]
 set clamp_group $group
 
 # ID revision bits. Address 0 is decoded once, and its nets are wired above
