@@ -1024,14 +1024,17 @@ gates show which of its nets carry the terms that the fix needs:
 
 * The clamps of I and Q select the residual multiplexers of the saturation
   stage. Each is inverted by two inverters (``_50648_`` and ``_50649_``
-  for I, ``_50759_`` and ``_50774_`` for Q). A NAND of one inverter of
-  each gives the clamp.
-* The adapt enable's D is a NAND (``_58321_``) of its hold term and of its
-  set term. The hold term is a NAND (``_46038_``) of the enable and the
-  inverted sample step, so its inverse is what the enable must take on a
-  clamped residual: 0 on a sample step and its own value otherwise. A
-  multiplexer whose select is the clamp takes the enable's D from the old
-  net or from that inverse.
+  for I, ``_50759_`` and ``_50774_`` for Q), and the sample step by one
+  (``_29842_``). An AND-OR-invert gate of one inverter of each clamp and
+  of the inverted step gives the clamp on a sample step.
+* The adapt enable's register then takes 0, and its old D otherwise. A
+  multiplexer selects the old D or a tie low, or a NOR takes the clamp on
+  a step and the inverted old D, from a NAND with both inputs on that net.
+  The multiplexer drives a long wire faster, so the NOR is taken only in
+  another group whose wire from the clamps through the group to the
+  enable is shorter. The base outline takes the multiplexer and the
+  narrow outline the NOR, whose group stands 310 um from the clamps and
+  the enable against 794 um for the nearest group with a multiplexer.
 * Address 0 is decoded by a NAND (``_30331_``) of two partial decodes,
   whose outputs are wired above Metal3, so a spare NAND decodes it again
   from the same two terms. Bit 0 of the read data takes its ``ID`` term in
@@ -1043,9 +1046,10 @@ gates show which of its nets carry the terms that the fix needs:
   its old term through a multiplexer off address 0 and a tie low on it.
 
 The synthesis names stand in both outlines, since the second outline
-reads the base's netlist. The fix needs seven spare gates: a ``nand2``,
-an ``inv`` and a ``mux2`` of one group for the clamp, and a ``nand2``, an
-``inv``, an ``aoi21`` and a ``mux2`` of another for ``ID``. The
+reads the base's netlist. The fix needs six or seven spare gates: an
+``aoi21`` with a ``mux2``, or with a ``nand2`` and a ``nor2``, of one group
+for the clamp, and a ``nand2``, an ``inv``, an ``aoi21`` and a ``mux2`` of
+another for ``ID``. The
 equivalence check of the routed netlist against the patched RTL runs in
 the ECO stage, and sign-off proves the netlist against the patched copy's
 synthesis and its RTL.
@@ -1075,20 +1079,22 @@ special wiring, shape by shape, with Metal3 as the top layer. Their wiring
 is then spliced into the patched DEF.
 
 The nets that the fix reroutes are counted in the following table. The
-bound on ``nets_rerouted`` in each ECO configuration is this count.
+bound on ``nets_rerouted`` in each ECO configuration is the larger count,
+19, which the narrow outline's fix takes.
 
-===================================== ==== ===========================================
-Change                                Nets Nets
-===================================== ==== ===========================================
-Clamp into the adapt enable           9    Two inverted clamps, the hold term and the
-                                           enable's old D, each with a pin more or
-                                           less; three new nets; the group's tie high
-                                           and tie low
-``ID`` bits 0 and 1                   10   The two partial decodes, bit 0's term and
-                                           the AND gate's old input; four new nets; the
-                                           group's tie high and tie low
-Total                                 19
-===================================== ==== ===========================================
+===================================== ====== =========================================
+Change                                Nets   Nets
+===================================== ====== =========================================
+Clamp into the adapt enable           8 or 9 Two inverted clamps, the inverted step
+                                             and the enable's old D, each with a pin
+                                             more or less; two new nets through the
+                                             multiplexer, three through the NOR; the
+                                             group's tie high and tie low
+``ID`` bits 0 and 1                   10     The two partial decodes, bit 0's term
+                                             and the AND gate's old input; four new
+                                             nets; the group's tie high and tie low
+Total                                 18, 19
+===================================== ====== =========================================
 
 The fix changes five masks: Metal1, Via1, Metal2, Via2 and Metal3. The
 cells, fill and decap stay in their places, and the wires and vias from
@@ -1099,14 +1105,16 @@ Via3 upward stay as revision 1 has them.
 
 The clamp is among the latest signals of its cycle. At the slow corner the
 OR gate of the I clamp switches 8.95 ns after the launching edge, which
-reaches its register 2.39 ns late, in the base outline. The fix adds a
-NAND and a multiplexer of drive strength 1 to the adapt enable's D, with
-the wires out to the group and back, and no buffer can be added, so the
-path is read, not estimated: setup at the slow corner on the extracted ECO
-route, and hold at the fast corner. Of each pair of clamp inverters the
-lighter-loaded one is tried first, since the other left the path 14 ps
-short in the base outline. The address path of ``ID`` has several
-nanoseconds of slack.
+reaches its register 2.39 ns late, in the base outline. The fix adds two
+gates of drive strength 1 on its path, with the wires out to the group and
+back, and no buffer can be added, so the path is read, not estimated:
+setup at the slow corner on the extracted ECO route, and hold at the fast
+corner. Of each pair of clamp inverters the lighter-loaded one is tried
+first. The first recipe, a NAND of the inverted clamps into a multiplexer
+in the nearest group that the router could reach, missed setup by 23 ps
+at sign-off in the narrow outline, where that group stood 380 um off the
+path (run 013). The address path of ``ID`` has several nanoseconds of
+slack.
 
 14.4 Hand-off
 -------------
