@@ -110,19 +110,25 @@ the enable's D is taken through a multiplexer, and address 0 is decoded
 again by a spare NAND. Three trials failed on the way.
 
 =================================================== =======================================
-Trial of the base fix                               Outcome
+Trial of the fix                                    Outcome
 =================================================== =======================================
 Clamp into an input of the set term (four tried)    Every candidate net wired above Metal3
 D through a multiplexer, first group by distance    One short on Metal2 between the group's
                                                     tie-low net and held wiring
 The same, groups checked on their tie nets' pins    Routed clean, new path -0.014 ns
-The same, lighter-loaded clamp inverter first       Routed clean, new path +0.140 ns
+The same, lighter-loaded clamp inverter first       Routed clean, new path +0.140 ns; the
+                                                    narrow fix +0.071 ns, but -0.023 ns at
+                                                    sign-off, its group 380 um off the path
+Clamp on a step by an AND-OR-invert gate, then a    Base: multiplexer in spare_029, +0.178
+multiplexer, or a NOR in another, nearer group      ns; narrow: NOR in spare_025, 310 um of
+                                                    path against 794, +0.503 ns
 =================================================== =======================================
 
-The fix now takes seven spare gates and reroutes 19 nets on Metal1 to
-Metal3 in each outline (spare groups 029 and 034 in the base, 024 and 040
-in the narrow outline), and the goal on ``nets_rerouted`` is 19. Both
-routed fixes were proved equal to the patched RTL in the ECO stage.
+The fix now takes six spare gates and two ties and reroutes 18 nets on
+Metal1 to Metal3 in the base outline (groups 029 and 034), and seven gates,
+one tie and 19 nets in the narrow one (groups 025 and 040); the goal on
+``nets_rerouted`` is 19. Both routed fixes were proved equal to the
+patched RTL in the ECO stage.
 
 The layouts' figures at the final stage follow, in ns.
 
@@ -131,8 +137,8 @@ Level                       Slow setup Fast hold  Decap          Spares
 =========================== ========== ========== ============== =========
 ``hawkmoth_ec``             +0.825     +0.099     3,500 pF       52 groups
 ``hawkmoth_ec_narrow``      +0.688     +0.103     3,422 pF       48 groups
-``hawkmoth_ec_eco1``        +0.140     +0.099     as its outline 7 used
-``hawkmoth_ec_narrow_eco1`` +0.071     +0.103     as its outline 7 used
+``hawkmoth_ec_eco1``        +0.178     +0.099     as its outline 6 used
+``hawkmoth_ec_narrow_eco1`` +0.503     +0.103     as its outline 7 used
 ``hawkmoth_ec_lp``          +0.753     +0.105     3,500 pF       52 groups
 ``hawkmoth_ec_narrow_lp``   +0.897     +0.083     3,437 pF       48 groups
 =========================== ========== ========== ============== =========
@@ -158,7 +164,26 @@ Level                       Setup   Hold   Power    Drop   Size   Mutants
 ``hawkmoth_ec_narrow_lp``   +0.860  +0.092 33.95 mW 0.053% 36,047 27/30 19/20
 =========================== ======= ====== ======== ====== ====== =========
 
-Size is sign-off's count without buffers and ties, against 46,500 (1.5
+The lines of the base level's report follow (first record run).
+
+::
+
+    PASS  bench        16 of 16 items passed, 119 s
+    PASS  slack        57 of 57 items passed, 787 s
+    PASS  gatesim      24 of 24 items passed, 2279 s
+    PASS  mutants      2 of 2 items passed, 2444 s
+            note: survivor 2 (all): rtl/ec_symbol_window.sv:80: bit 0 of a constant inverted in 'fetch_margin >= 0'
+            note: survivor 98 (control): rtl/ec_window_search.sv:231: u_estimator.u_capture.abort stuck at 0 in '!abort'
+    PASS  drc          3 of 3 items passed, 2712 s
+    SIGNOFF PASS hawkmoth_ec: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The failed slack item of the first narrow fix read::
+
+    FAIL  slack        56 of 57 items passed, 884 s
+            fail setup/func/slow_1p08V_125C: -0.022652 ns (at least 0), u_canceller.u_rx_in.sample_count[0]$_DFFE_PP0P_/Q to u_canceller.u_lms.adapt$_DFFE_PP0P_/D
+
+The setup figures of the fixes are sign-off's; the final stage read
++0.178 and +0.503 ns on the same paths. Size is sign-off's count without buffers and ties, against 46,500 (1.5
 times the locked 31,000). Coverage is 98.0% of lines and 96.1% of
 branches on every level. The record runs ran in a worktree whose build
 folder earlier trials had filled; lock was not applicable there and

@@ -66,6 +66,7 @@ Run  Stage reached              Commit   Cells        WNS     TNS    Hold   Over
 011  Narrow LP, release run     48c97fe  46,700       +0.776  0      +0.077 0        0     0.97    011-low-power-netlist
 013  Base, record run           44895d2  48,726       +0.788  0      +0.094 0        0     0.98    013-mends-and-relayout
 013  Narrow, record run         44895d2  -            +0.530  0      +0.100 0        0     0.98    013-mends-and-relayout
+013  Narrow fix, first record   44895d2  -            -0.023  -0.023 +0.100 0        -     0.98    013-mends-and-relayout
 013  Base fix, record run       2bf69f3  -            +0.057  0      +0.094 0        0     0.98    013-mends-and-relayout
 013  Narrow fix, record run     2bf69f3  -            +0.170  0      +0.100 0        0     0.98    013-mends-and-relayout
 013  Base LP, record run        2bf69f3  -            +0.695  0      +0.097 0        0     0.96    013-mends-and-relayout
