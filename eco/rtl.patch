@@ -10,7 +10,7 @@ repository; make applies it under build/, and the frozen RTL stays as it is.
 diff -ru a/rtl/ec_canceller.sv b/rtl/ec_canceller.sv
 --- a/rtl/ec_canceller.sv
 +++ b/rtl/ec_canceller.sv
-@@ -235,6 +235,8 @@
+@@ -236,6 +236,8 @@
          .estimate_q      (estimate_q)
      );
  
@@ -19,7 +19,7 @@ diff -ru a/rtl/ec_canceller.sv b/rtl/ec_canceller.sv
      ec_subtract u_subtract (
          .clk          (clk),
          .rst_n        (rst_n),
-@@ -247,6 +249,7 @@
+@@ -248,6 +250,7 @@
          .estimate_q   (estimate_q),
          .residual_i   (residual_i),
          .residual_q   (residual_q),
@@ -27,7 +27,7 @@ diff -ru a/rtl/ec_canceller.sv b/rtl/ec_canceller.sv
          .out_valid    (out_valid),
          .out_i        (out_i),
          .out_q        (out_q)
-@@ -277,6 +280,7 @@
+@@ -278,6 +281,7 @@
          .cfg_step      (cfg_step),
          .residual_i    (residual_i),
          .residual_q    (residual_q),

@@ -55,6 +55,7 @@ module ec_canceller #(
 
     output logic [1:0]  can_state,
     output logic        busy_load,
+    output logic        load_held,
     output logic        busy_snap,
     output logic [11:0] active_delay,
     output logic [11:0] active_offset,
@@ -338,6 +339,7 @@ module ec_canceller #(
         .mem_rdata      (master_rdata),
         .can_state      (can_state),
         .busy_load      (busy_load),
+        .load_held   (load_held),
         .busy_snap      (busy_snap),
         .active_delay   (active_delay),
         .active_offset  (active_offset),

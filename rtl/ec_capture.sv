@@ -41,12 +41,14 @@ module ec_capture (
     logic [15:0] history [HISTORY];
     logic        armed;
     logic        backfill_pending;
+    logic        backfill_due;
     logic [2:0]  backfill_count;
     logic [11:0] backfill_position;
     logic        sample_write;
     logic        backfill_write;
 
     assign sample_write   = !read_valid && arm && smp_valid;
+    assign backfill_due   = arm && (backfill_pending || !armed);
     assign backfill_write = !read_valid && !sample_write && arm && (backfill_count != 3'd0);
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -69,7 +71,7 @@ module ec_capture (
 
             if (!arm) begin
                 backfill_count <= 3'd0;
-            end else if (sample_write && backfill_pending) begin
+            end else if (sample_write && backfill_due) begin
                 backfill_pending  <= 1'b0;
                 backfill_count    <= 3'(HISTORY);
                 backfill_position <= smp_index - 12'(HISTORY);
@@ -79,7 +81,7 @@ module ec_capture (
             end
 
             // Hold the history while it is written back
-            if (smp_valid && !(sample_write && backfill_pending) && backfill_count == 3'd0) begin
+            if (smp_valid && !(sample_write && backfill_due) && backfill_count == 3'd0) begin
                 history[0] <= {smp_q8, smp_i8};
                 for (int k = 1; k < HISTORY; k++) begin
                     history[k] <= history[k-1];

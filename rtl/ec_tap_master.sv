@@ -45,6 +45,7 @@ module ec_tap_master #(
 
     output logic [1:0]  can_state,
     output logic        busy_load,
+    output logic        load_held,
     output logic        busy_snap,
     output logic [11:0] active_delay,
     output logic [11:0] active_offset,
@@ -138,6 +139,7 @@ module ec_tap_master #(
     assign cancelling = state == LOADED;
     assign can_state  = state;
     assign busy_load  = state == LOADING;
+    assign load_held  = load_pending;
 
     // ------------------------------------------------------------------------
     // Load and snapshot bursts
@@ -190,9 +192,11 @@ module ec_tap_master #(
     logic reg_serve;
     logic range_ack;
 
-    assign seed_ready = !burst_read && !busy_snap;
+    // Nothing is written in the cycle a load is accepted, so its burst
+    // reads the taps as they stood
+    assign seed_ready = !burst_read && !busy_snap && !load_accept;
     assign seed_take  = seed_valid && seed_ready;
-    assign reg_serve  = reg_pending && !burst_read && !snap_write && !seed_take;
+    assign reg_serve  = reg_pending && !burst_read && !snap_write && !seed_take && !load_accept;
     assign range_ack  = mem_req && mem_select == SELECT && mem_addr[8];
 
     always_ff @(posedge clk or negedge rst_n) begin

@@ -116,6 +116,7 @@ module hawkmoth_ec #(
     logic [4:0]  est_fields;
     logic [1:0]  can_state;
     logic        busy_load;
+    logic        load_held;
     logic        busy_snap;
     logic [11:0] active_delay;
     logic [11:0] active_offset;
@@ -255,6 +256,7 @@ module hawkmoth_ec #(
         .mem_rdata       (mem_rdata_can),
         .can_state       (can_state),
         .busy_load       (busy_load),
+        .load_held       (load_held),
         .busy_snap       (busy_snap),
         .active_delay    (active_delay),
         .active_offset   (active_offset),
@@ -296,7 +298,7 @@ module hawkmoth_ec #(
         .load_req        (load_req),
         .load_delay      (load_delay),
         .load_offset     (load_offset),
-        .load_busy       (busy_load),
+        .load_busy       (busy_load || load_held),
         .mem_req         (mem_req),
         .mem_write       (mem_write),
         .mem_select      (mem_select),
