@@ -44,7 +44,7 @@ export LAYOUT_SETTINGS := $(SETTINGS)
 
 .PHONY: all synth counts floorplan place early equiv check-floorplan congestion picture doc-picture-placed \
         decap-capacitance decap-capacitance-bad \
-        bench function reset-edges reset-edges-bad ci ci-flow ci-lp test-checks test-flow-checks check-floorplan-bad clean FORCE \
+        bench function reset-edges reset-edges-bad capture-check capture-check-bad ci ci-flow ci-lp test-checks test-flow-checks check-floorplan-bad clean FORCE \
         compare-pins compare-pins-bad
 .DELETE_ON_ERROR:
 
@@ -289,7 +289,31 @@ reset-edges-bad:
 	patch -s -d $(RESET_EDGE_CASE) -p1 < tests/cases/reset_async_assert.patch
 	$(call expect_failure,reset_async_assert,$(RESET_EDGE_BAD_RUN),differ from the twin|run reset_edges: FAIL)
 
-ci: function reset-edges reset-edges-bad eco-bench eco-bench-frozen ci-flow ci-lp
+# The capture unit alone, with a sample in the first cycle of arming; its bad
+# input starts the write-back of recent samples one cycle later
+CAPTURE_TB     := tests/capture/capture_tb.sv
+CAPTURE_DIR    ?= build/capture
+CAPTURE_SOURCE ?=
+CAPTURE_CASE   := build/cases/capture_first_cycle_released
+CAPTURE_BAD_RUN = $(MAKE) --no-print-directory capture-check CAPTURE_DIR=$(CAPTURE_CASE)/check CAPTURE_SOURCE=$(CAPTURE_CASE)/
+
+capture-check:
+	@mkdir -p $(CAPTURE_DIR)
+	verilator --binary --timing -Wno-fatal -j 2 --top-module capture_tb -Mdir $(CAPTURE_DIR)/obj \
+	    $(LEVEL_MACROS) $(LEVEL_CORES) $(addprefix $(CAPTURE_SOURCE),rtl/ec_capture.sv rtl/ec_sram_512x32.sv) $(CAPTURE_TB) \
+	    > $(CAPTURE_DIR)/build.log 2>&1 || { tail -n 30 $(CAPTURE_DIR)/build.log; exit 1; }
+	@timeout 60 $(CAPTURE_DIR)/obj/Vcapture_tb > $(CAPTURE_DIR)/capture.log 2>&1; \
+	grep -e ERROR -e '^CAPTURE' $(CAPTURE_DIR)/capture.log; \
+	grep -q '^CAPTURE PASS' $(CAPTURE_DIR)/capture.log
+
+capture-check-bad:
+	@rm -rf $(CAPTURE_CASE)
+	@mkdir -p $(CAPTURE_CASE)
+	cp -r rtl $(CAPTURE_CASE)/
+	patch -s -d $(CAPTURE_CASE) -p1 < tests/cases/capture_first_cycle_released.patch
+	$(call expect_failure,capture_first_cycle_released,$(CAPTURE_BAD_RUN),position 100 holds|CAPTURE FAIL)
+
+ci: function reset-edges reset-edges-bad capture-check capture-check-bad eco-bench eco-bench-frozen ci-flow ci-lp
 
 # ----------------------------------------------------------------------------
 # Bad inputs

@@ -339,7 +339,7 @@ module ec_canceller #(
         .mem_rdata      (master_rdata),
         .can_state      (can_state),
         .busy_load      (busy_load),
-        .load_held   (load_held),
+        .load_held      (load_held),
         .busy_snap      (busy_snap),
         .active_delay   (active_delay),
         .active_offset  (active_offset),
