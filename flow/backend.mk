@@ -230,9 +230,9 @@ endif
 # The delivered levels' synthesized netlists, byte for byte as the synthesis
 # of the mended RTL built them (sha256sum); the narrow outlines read the base's
 RELEASED_NETLISTS := \
-    b8997fc0f0a9bd651de257d6f30fa113cb7feafdae962e89421290cdc53d6ba3 build/$(BASE)/synth/$(DESIGN).v \
-    73bcb09f774aee271d58fe3bda1a3f2c88317b7c7162fd51fec3b7234264ff97 build/eco1/synth/$(DESIGN).v \
-    6af78fa11a885e59352d38aa06d5ecfbcb6ba6337fcd5b81e3ae9cbd26383c5d build/lp/synth/$(DESIGN).v
+    0aa43119ce5da46ee6837a8fbbea61561bdb0e4005333faf308c5324ac67f9b0 build/$(BASE)/synth/$(DESIGN).v \
+    25e27ce2c0805a2bc2c471b6ddea3e5691e6191451087e6663fca580806208db build/eco1/synth/$(DESIGN).v \
+    1109d0f3332d00efd9cb891a71f326c789d4fd92b97075f91f67567fe29d3a37 build/lp/synth/$(DESIGN).v
 
 released-netlists:
 	$(MAKE) --no-print-directory synth eco-synth lp-synth

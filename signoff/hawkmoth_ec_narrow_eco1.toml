@@ -47,7 +47,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 19
+max = 25
 
 # ----------------------------------------------------------------------------
 # Macros

@@ -80,6 +80,96 @@ proc low_wired {net} {
     return 1
 }
 
+# Output pins of the inverters on the net of a pin, fewest loads first
+proc inverters_of {pin} {
+    set loaded {}
+    foreach iterm [[pin_net $pin] getITerms] {
+        set inst [$iterm getInst]
+        if {![string match sg13g2_inv_* [[$inst getMaster] getName]] || ![$iterm isInputSignal]} continue
+        set output [$inst findITerm Y]
+        lappend loaded [list [llength [[$output getNet] getITerms]] [$inst getName]/Y]
+    }
+    if {$loaded eq {}} {
+        stop_flow "eco: no inverter on the net of $pin"
+    }
+    return [lmap entry [lsort -integer -index 0 $loaded] {lindex $entry 1}]
+}
+
+# Copies of a net through the buffers and inverters that synthesis and
+# repair put after its driving gate, each with its polarity to the net.
+# Repair rebuffers with inverter pairs, so a gate's name does not keep its
+# polarity to the source.
+proc repeater_kind {inst} {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_inv_* $master]} { return Y }
+    if {[string match sg13g2_buf_* $master]} { return X }
+    return ""
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+
+proc signal_copies {net} {
+    # Back to the driving gate through buffers
+    set driver [net_driver $net]
+    while {$driver ne "NULL" && [repeater_kind [$driver getInst]] eq "X"} {
+        set net    [[[$driver getInst] findITerm A] getNet]
+        set driver [net_driver $net]
+    }
+
+    set copies {}
+    set queue  [list [list $net 0]]
+    set seen   [dict create]
+    while {$queue ne {}} {
+        set queue [lassign $queue entry]
+        lassign $entry net inverted
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        lappend copies [list $net $inverted]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set output [repeater_kind [$iterm getInst]]
+            if {$output eq ""} continue
+            set next [[[$iterm getInst] findITerm $output] getNet]
+            if {$next ne "NULL"} {
+                lappend queue [list $next [expr {$inverted ^ ($output eq "Y")}]]
+            }
+        }
+    }
+    return $copies
+}
+
+# A copy of a pin's net, or of its inverse, that is wired on Metal1 to
+# Metal3 alone. A copy that a repeater drives is taken first, nearest the
+# pin, since the driving gate may be weak; then the fewest loads.
+proc low_wired_copy {pin inverted {required 1}} {
+    lassign [pin_place [find_pin $pin]] pin_x pin_y
+    set ranked {}
+    foreach entry [signal_copies [pin_net $pin]] {
+        lassign $entry net polarity
+        if {$polarity != $inverted || ![low_wired $net]} continue
+        set driver [net_driver $net]
+        if {$driver ne "NULL" && [repeater_kind [$driver getInst]] ne ""} {
+            lassign [pin_place $driver] x y
+            set rank [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        } else {
+            set rank [expr {1e15 + [llength [$net getITerms]]}]
+        }
+        lappend ranked [list $rank $net]
+    }
+    if {$ranked eq {} && !$required} {
+        return NULL
+    }
+    if {$ranked eq {}} {
+        stop_flow "eco: every copy of the net of $pin is wired above Metal3"
+    }
+    return [lindex [lsort -real -index 0 $ranked] 0 1]
+}
+
 # The first of equivalent input pins whose net is wired below Via3
 proc low_wired_pin {pins} {
     foreach pin $pins {
@@ -196,14 +286,18 @@ proc nearest_group {kinds pins {required 1}} {
             if {![spare_is_free $group $kind]} { set free 0 }
         }
         if {!$free} continue
-        # The gates' pins, and every pin left on the tie nets, which are
-        # routed again once the fix takes some of their loads
+        # The gates' pins, and every pin left on the tie nets that they
+        # leave, which are routed again once the fix takes some of their loads
         set iterms {}
+        set ties   [dict create]
         foreach kind $kinds {
-            lappend iterms {*}[[$block findInst ${group}_$kind] getITerms]
+            foreach iterm [[$block findInst ${group}_$kind] getITerms] {
+                lappend iterms $iterm
+                if {[$iterm isInputSignal]} { dict set ties [[$iterm getNet] getName] 1 }
+            }
         }
-        foreach tie {hi lo0} {
-            lappend iterms {*}[[$block findNet ${group}_const_$tie] getITerms]
+        foreach tie [dict keys $ties] {
+            lappend iterms {*}[[$block findNet $tie] getITerms]
         }
         foreach iterm $iterms {
             if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
@@ -253,7 +347,7 @@ proc path_length {group kind inputs load} {
 
 # The gates whose inputs the fix rewires, and their paths on release 1.1's
 # extracted wires; eco_finish.tcl reports the same gates after the fix
-set eco_gates {_58321_/Y _30337_/Y _30415_/X}
+set eco_gates {_58488_/Y _30478_/Y _30580_/X}
 source [file join [file dirname [info script]] eco_timing.tcl]
 report_gate_timing $eco_gates $build_dir/timing_before.rpt
 
@@ -304,25 +398,25 @@ proc join_pin {name net} {
 # Clamp into the adapt enable. In the resynthesized revision, the enable
 # takes 0 on a sample step whose residual either component clamps, and
 # keeps its D otherwise. The netlist holds the inverted clamps of I and Q
-# as inverters after the saturation stage, and the inverted sample step as
-# an inverter of its register, so an AND-OR-invert gate of the three gives
+# as inverters of two OR gates of the saturation stage, which layout repair
+# may merge or resize, and the inverted sample step on the inverters after
+# its register, so an AND-OR-invert gate of the three gives
 # the clamp on a sample step. Either a NOR of it and of the inverted old D
 # (a NAND with both inputs on that net) gives the new D, or a multiplexer
 # takes the old D or a tie low. The clamp arrives late in the cycle, so
-# the lighter-loaded inverter of each pair comes first. The multiplexer
+# the lighter-loaded inverter of each clamp comes first. The multiplexer
 # drives a long wire faster, so the NOR is taken only in another group
 # whose wire from the clamps to the enable is shorter
-set clamp_i_pin [low_wired_pin {_50649_/Y _50648_/Y}]
-set clamp_q_pin [low_wired_pin {_50759_/Y _50774_/Y}]
-set no_step_pin _29842_/Y
+set clamp_i_pin [low_wired_pin [inverters_of _51277_/X]]
+set clamp_q_pin [low_wired_pin [inverters_of _35406_/X]]
 set enable_pin  {u_canceller.u_lms.adapt$_DFFE_PP0P_/D}
 set no_clamp_i  [pin_net $clamp_i_pin]
 set no_clamp_q  [pin_net $clamp_q_pin]
-set no_step     [pin_net $no_step_pin]
 set enable      [pin_net $enable_pin]
-if {![low_wired $no_step] || ![low_wired $enable]} {
-    stop_flow "eco: the inverted sample step or the adapt enable's D is wired above Metal3"
+if {![low_wired $enable]} {
+    stop_flow "eco: the adapt enable's D is wired above Metal3"
 }
+set no_step     [low_wired_copy {u_canceller.u_rx_in.sample_step$_DFF_PP0_/Q} 1]
 
 # The groups go by the clamp's path alone, since the step is early
 set clamp_pins [list $clamp_i_pin $clamp_q_pin]
@@ -362,48 +456,120 @@ puts [format "eco: clamp path %.0f um through a NOR, %.0f um through a multiplex
     [expr {$nor_length / double($dbu)}] [expr {$mux_length / double($dbu)}]]
 set clamp_group $group
 
-# ID revision bits. Address 0 is decoded once, and its nets are wired above
-# Metal3, so a group's NAND decodes it again from the two terms of the
-# decoder's NAND (address bits 0 to 1 with 4 to 7, and bits 2 to 3). Bit
-# 0's term of the read data, low on address 0, is held high there by an
-# inverter and an AND-OR-invert gate. Bit 1's read data is set when an AND
-# gate of the inverted register terms is low, so one of its inputs takes
-# its old term through the multiplexer only off address 0, and the tie
-# low on address 0
-set decode_a  [pin_net _30331_/A]
-set decode_b  [pin_net _30331_/B]
-set bit_0_pin _30349_/B
-set bit_0     [pin_net $bit_0_pin]
-set read_pin  [low_wired_pin {_30415_/A _30415_/B _30415_/C}]
-set read_term [pin_net $read_pin]
-foreach net [list $decode_a $decode_b $bit_0] {
-    if {![low_wired $net]} {
-        stop_flow "eco: net [$net getName] of the ID change is wired above Metal3"
-    }
+# ID revision bits. Not address 0 is taken from a copy of the address
+# decoder's output (the AND gate _30476_) that is wired on Metal1 to Metal3,
+# inverted, or through a group's NAND with both inputs on it. Where every
+# copy is wired higher, the NAND decodes address 0 again from the AND
+# gate's two terms (address bits 0 to 3, and bits 4 to 7). Bit 0's term of
+# the read data, low on address 0, is held high there by an inverter and
+# an AND-OR-invert gate. Bit 1's read data is set when an AND gate of the
+# inverted register terms is low, so one of its inputs takes its old term
+# through the multiplexer only off address 0, and the tie low on address 0
+set bit_0_pin {}
+foreach pin {A B C D} {
+    if {[pin_net _30488_/$pin] eq [pin_net _30478_/Y]} { set bit_0_pin _30488_/$pin }
 }
-set group   [nearest_group {nand2 inv aoi21 mux2} [list _30331_/A _30331_/B $bit_0_pin $read_pin]]
-set tie_low [pin_net ${group}_tie_lo0/L_LO]
+if {$bit_0_pin eq {}} {
+    stop_flow "eco: _30478_ no longer drives _30488_"
+}
+set bit_0     [pin_net $bit_0_pin]
+set read_pin  [low_wired_pin {_30580_/A _30580_/B _30580_/C}]
+set read_term [pin_net $read_pin]
+if {![low_wired $bit_0]} {
+    stop_flow "eco: net [$bit_0 getName] of the ID change is wired above Metal3"
+}
 
-set not_address_0 [new_net eco_not_address_0]
-set bit_0_low     [new_net eco_id_bit_0_low]
-set id_bit_0      [new_net eco_id_bit_0]
-set id_bit_1      [new_net eco_id_bit_1]
-join_pin ${group}_nand2/A  $decode_a
-join_pin ${group}_nand2/B  $decode_b
-join_pin ${group}_nand2/Y  $not_address_0
-join_pin ${group}_inv/A    $bit_0
-join_pin ${group}_inv/Y    $bit_0_low
-join_pin ${group}_aoi21/A1 $bit_0_low
-join_pin ${group}_aoi21/A2 $not_address_0
-join_pin ${group}_aoi21/B1 $tie_low
-join_pin ${group}_aoi21/Y  $id_bit_0
-join_pin $bit_0_pin        $id_bit_0
-join_pin ${group}_mux2/S   $not_address_0
-join_pin ${group}_mux2/A0  $tie_low
-join_pin ${group}_mux2/A1  $read_term
-join_pin ${group}_mux2/X   $id_bit_1
-join_pin $read_pin         $id_bit_1
-set id_group $group
+set not_address_0 [low_wired_copy _30476_/X 1 0]
+set decode_a      NULL
+if {$not_address_0 eq "NULL"} {
+    set decode_a [low_wired_copy _30476_/X 0 0]
+    set decode_b $decode_a
+}
+if {$not_address_0 eq "NULL" && $decode_a eq "NULL"} {
+    set decode_a [low_wired_copy _30476_/A 0]
+    set decode_b [low_wired_copy _30476_/B 0]
+}
+set id_kinds [expr {$decode_a eq "NULL" ? {inv aoi21 mux2} : {nand2 inv aoi21 mux2}}]
+set group    [nearest_group $id_kinds [list _30476_/A _30476_/B $bit_0_pin $read_pin]]
+
+proc beyond_reach {iterm pin} {
+    lassign [pin_place $iterm] x0 y0
+    lassign [pin_place [find_pin $pin]] x1 y1
+    return [expr {abs($x1 - $x0) + abs($y1 - $y0) > $::spare_reach * $::dbu}]
+}
+
+proc spare_pin {group kind pin} {
+    return [[[ord::get_db_block] findInst ${group}_$kind] findITerm $pin]
+}
+
+set bit_0_low [new_net eco_id_bit_0_low]
+set id_bit_0  [new_net eco_id_bit_0]
+set id_bit_1  [new_net eco_id_bit_1]
+if {![beyond_reach [spare_pin $group aoi21 Y] $bit_0_pin] && ![beyond_reach [spare_pin $group mux2 X] $read_pin]} {
+    # One group. Its AND-OR-invert gate, with a tie low, is bit 0's NAND.
+    if {$decode_a ne "NULL"} {
+        set not_address_0 [new_net eco_not_address_0]
+        join_pin ${group}_nand2/A $decode_a
+        join_pin ${group}_nand2/B $decode_b
+        join_pin ${group}_nand2/Y $not_address_0
+    }
+    set tie_low [pin_net ${group}_tie_lo0/L_LO]
+    join_pin ${group}_inv/A    $bit_0
+    join_pin ${group}_inv/Y    $bit_0_low
+    join_pin ${group}_aoi21/A1 $bit_0_low
+    join_pin ${group}_aoi21/A2 $not_address_0
+    join_pin ${group}_aoi21/B1 $tie_low
+    join_pin ${group}_aoi21/Y  $id_bit_0
+    join_pin ${group}_mux2/S   $not_address_0
+    join_pin ${group}_mux2/A0  $tie_low
+    join_pin ${group}_mux2/A1  $read_term
+    join_pin ${group}_mux2/X   $id_bit_1
+    set id_group $group
+} else {
+    # Where the nearest whole group lies beyond the spare reach of the read
+    # logic, its gates would drive long wires, so each gate comes from the
+    # free group nearest its own pins: an inverter and a NAND for bit 0, a
+    # multiplexer for bit 1, and the NAND of the decode beside them. A term
+    # that a decoder gate drives from beyond the reach goes through a spare
+    # buffer beside that gate, which is too weak for the wire.
+    set bit_0_group [nearest_group {inv nand2} [list $bit_0_pin]]
+    set mux_group   [nearest_group {mux2} [list $read_pin]]
+    join_pin ${bit_0_group}_inv/A   $bit_0
+    join_pin ${bit_0_group}_inv/Y   $bit_0_low
+    join_pin ${bit_0_group}_nand2/A $bit_0_low
+    join_pin ${bit_0_group}_nand2/Y $id_bit_0
+    join_pin ${mux_group}_mux2/A0   [pin_net ${mux_group}_tie_lo0/L_LO]
+    join_pin ${mux_group}_mux2/A1   $read_term
+    join_pin ${mux_group}_mux2/X    $id_bit_1
+    set id_group [list $bit_0_group $mux_group]
+    if {$decode_a ne "NULL"} {
+        set decode_group [nearest_group {nand2} [list ${bit_0_group}_nand2/B ${mux_group}_mux2/S _30476_/X]]
+        set inputs {}
+        foreach term [list $decode_a $decode_b] side {a b} {
+            set driver [net_driver $term]
+            if {$driver ne "NULL" && [repeater_kind [$driver getInst]] eq "" \
+                    && [beyond_reach [spare_pin $decode_group nand2 Y] [[$driver getInst] getName]/[[$driver getMTerm] getName]]} {
+                set buffer_group [nearest_group {buf} [list [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
+                set repeated [new_net eco_decode_$side]
+                join_pin ${buffer_group}_buf/A $term
+                join_pin ${buffer_group}_buf/X $repeated
+                lappend id_group $buffer_group
+                set term $repeated
+            }
+            lappend inputs $term
+        }
+        set not_address_0 [new_net eco_not_address_0]
+        join_pin ${decode_group}_nand2/A [lindex $inputs 0]
+        join_pin ${decode_group}_nand2/B [lindex $inputs 1]
+        join_pin ${decode_group}_nand2/Y $not_address_0
+        lappend id_group $decode_group
+    }
+    join_pin ${bit_0_group}_nand2/B $not_address_0
+    join_pin ${mux_group}_mux2/S    $not_address_0
+    set id_group [lsort -unique $id_group]
+}
+join_pin $bit_0_pin $id_bit_0
+join_pin $read_pin  $id_bit_1
 
 foreach name [dict keys $changed_nets] {
     [$block findNet $name] setDoNotTouch 0

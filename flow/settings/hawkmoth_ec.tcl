@@ -262,9 +262,10 @@ set clock_layers      Metal2-Metal5
 # Capacity kept back on each layer. Metal2 is cut hardest because crowding it
 # slows the detailed router most. Metal2 at 0.65 and Metal4 at 0.15 left
 # single edges one track over at the corners of the symbol delay line and the
-# tap master
+# tap master. Metal2 at 0.60 left one vertical edge one track over near
+# (1300, 1180) um in both netlists
 set route_adjustments {
-    Metal2  0.60
+    Metal2  0.55
     Metal3  0.50
     Metal4  0.10
     Metal5  0.15

@@ -15,8 +15,10 @@ set design_level hawkmoth_ec_narrow_lp
 set close_gap_ends 1
 
 # The first global route left edges one track over at the symbol delay
-# line's north-west corner, with the cells packed up to its halo
-set delay_line_north_corner 30.0
+# line's north-west corner, with the cells packed up to its halo. With a
+# band of 30 um the mended netlist left one Metal3 edge over at the band's
+# east end, 26 to 33 um east of the macro's west edge
+set delay_line_north_corner 40.0
 
 # ----------------------------------------------------------------------------
 # Placement
