@@ -111,13 +111,14 @@ sets ``FLAGS.STREAM``.
 
 The canceller tolerates a symbol stream that lags its paired samples by up
 to four symbols, because the bulk delay is at least 16. It holds a lead of
-up to 3987 - D symbols, where D is the bulk delay of the tap set in use or
-being loaded: the delay line's 4096 symbols less D, the window of 102 and
-a packing word of 7. That is 915 symbols at the largest bulk delay of 3072.
-A larger lead is forbidden input. The estimates of samples after a larger lag
-are not specified, nor are the taps adapted from them, until the next load.
-Neither are the estimates that use symbols from before the first symbol
-accepted after a core reset, which the delay line never held.
+up to the smaller of 2047 and 4087 - D - W symbols, where D is the bulk
+delay of the tap set in use or being loaded: the delay line's 4096 symbols
+less D, the window of W + 2 and a packing word of 7. That is 915 symbols
+at D = 3072 and W = 100. A larger lead is forbidden input.
+The estimates of samples after a larger lag are not specified, nor are the
+taps adapted from them, until the next load. Neither are the estimates
+that use symbols from before the first symbol accepted after a core reset,
+which the delay line never held.
 
 3.3 Field-sync pattern
 ----------------------
@@ -179,7 +180,8 @@ holds sample r at position r mod 4096. Capture writes each sample into that
 position as it arrives, and may write positions outside the field's samples
 before r_f, which are overwritten before the field completes. When it starts
 to wait for a field, capture also writes the four samples accepted before
-the first one that it writes.
+the first one that it writes. A ``CMD.ABORT`` within four cycles of that
+first write can leave some of them unwritten.
 
 The field's correlation starts once sample r_f + 4095 is captured. A sync
 symbol that arrives while a field is still being captured or correlated is
@@ -457,14 +459,17 @@ Register write of a memory word that a unit uses    The write is performed whole
                                                     during seeding or a load, can change its result.
 Seeding against a snapshot                          A snapshot requested during seeding is ignored. Seeding
                                                     that starts during a snapshot waits until it ends, so
-                                                    the seeds are written last.
+                                                    the seeds are written last. When a load waits for the
+                                                    same snapshot, the load reads the tap master first,
+                                                    and the seeds are written after it.
 Load against a snapshot                             A load requested during a snapshot starts when the
                                                     snapshot ends. A second ``CMD.LOAD`` while one waits
                                                     is ignored. A snapshot requested during a load is
                                                     ignored.
 Load against a load                                 ``CMD.LOAD`` during a load is ignored. The estimator
-                                                    holds its end-of-estimate load until the running load
-                                                    ends, so an estimate is never lost.
+                                                    holds its end-of-estimate load until the running load,
+                                                    or a load waiting for a snapshot, has ended, so an
+                                                    estimate is never lost.
 ``CMD.LOAD`` during seeding                         Ignored, so a half-written seed set is never loaded.
 Write of LAG_COUNT or FIELD_COUNT while estimating  Takes effect at the next start.
 Write of BULK_DELAY while cancelling                Takes effect at the next ``CMD.LOAD``.
@@ -568,8 +573,9 @@ the reset.
 The block is delivered as six levels in two revisions and two outlines,
 listed in the following table. Every level behaves as this document
 specifies, with the field-sync pattern of section 3.3, the stream faults
-and load outcomes of sections 3.2, 6.2 and 6.3, and the core reset of
-section 7.
+of section 3.2, the capture write-back of section 4.2, the flags and
+outcomes of loads, seeding and snapshots of sections 5.4, 6.2 and 6.3,
+and the core reset of section 7.
 
 =========================== ======== ======== ===============================
 Level                       Revision Outline  Netlist
