@@ -299,12 +299,13 @@ R42  No test reset the core while the estimator   minor    Tests of both from th
 6 Faults of the delivered function
 ==================================
 
-Four faults of revision 1, revision 2 and the low-power levels broke the
+Seven faults of revision 1, revision 2 and the low-power levels broke the
 requirements, the ATSC standard or the interface specification, and each
 was mended in the RTL, after which all six levels were laid out and signed
-off again (run 013). They are listed in the following table in the same
-form, with the test of each, which fails on the RTL before the mend, and
-with the two cases of the flow that the mended netlist raised.
+off again: R43 to R46 in run 013, and R49 to R51 in run 014. They are
+listed in the following table in the same form, with the test of each,
+which fails on the RTL before the mend, and with the cases of the flow
+that the mended netlists raised.
 
 ==== ============================================ ======== ====================================== ==========================
 Case Failing case                                 Severity Fix                                    Covered by
@@ -338,6 +339,33 @@ R48  The incremental global route after repair    minor    The route stage route
      ``hawkmoth_ec_lp``, and the first global              route overflows, and the second        global route of
      route of ``hawkmoth_ec_narrow_lp`` one at             outline keeps cells off a 30 um band   ``hawkmoth_ec_narrow_lp``
      the delay line's north-west corner.                   round that corner (Plan 15.5).         (run 013)
+R49  A second CMD.LOAD while one waited behind a  serious  ec_control's load decisions, the       test=snapshot: BULK_DELAY
+     snapshot set FLAGS.DELAY_CLAMP for a                  command's and the estimator's, see a   4000 and 5 behind a
+     clamped BULK_DELAY, though the tap master             load running or held behind a snapshot snapshot; bad input
+     dropped it, because ec_control saw only the           (Interface 5.4, 6.3).                  load_ignored_flag_released
+     LOADING state.
+R50  A load and an estimate's seeding that both   serious  The tap master takes no seed and       test=snapshot: load and
+     waited for one snapshot started in one                serves no register access in the cycle seeding behind one
+     cycle, so the load's burst read one seed              in which it accepts a load (Interface  snapshot, ABORT before the
+     into the working taps.                                6.3).                                  estimate's load; bad input
+                                                                                                  seed_at_load_accept_released
+R51  Capture wrote back only three of the four    minor    The write-back starts with the first   make capture-check: the
+     samples before the first written one when             sample written after arming, in any    unit alone, first sample
+     that sample came in the first cycle of the            cycle (Interface 4.2).                 0, 1 and 3 cycles after
+     wait, so a later field could correlate a                                                     arming; bad input
+     stale sample at r_f.                                                                         capture_first_cycle_released
+R52  The mended netlist renamed the gates of the  minor    The ECO script finds the clamp         Equivalence of each routed
+     metal-only fix again, layout repair merged            inverters, the inverted step and the   fix with the patched RTL;
+     a clamp inverter and left an inverter of              decode terms by query through the      sign-off frozen and goals
+     the sample step carrying the step itself,             repeaters, and takes each ID gate from (run 014)
+     and the nearest whole spare group stood               its own nearest group, with a spare
+     1 mm from a NOR of drive strength 1.                  buffer for a weak term (Plan 14).
+R53  The first global route of the mended         minor    Metal2 adjustment 0.55 in the base     Route stage of
+     netlists left one Metal2 edge one track               settings for every level, and a 40 um  ``hawkmoth_ec`` and
+     over near (1300, 1180) um in the base                 corner band in the narrow low-power    ``hawkmoth_ec_narrow_lp``
+     outline, and one Metal3 edge at the east              level (Plan 15.5).                     (run 014)
+     end of the narrow low-power level's corner
+     band.
 ==== ============================================ ======== ====================================== ==========================
 
 7 Coverage

@@ -1019,56 +1019,80 @@ reference model (``eco/``), which make applies to a copy under ``build/``.
 In the patched RTL the subtract stage gives the clamp of either component,
 and the LMS joins its inverse to the input of the adapt enable, which loads
 on the same sample step as the residual registers. No register is added.
-The resynthesized copy and the truth tables of the revision-1 netlist's
-gates show which of its nets carry the terms that the fix needs:
+The resynthesized copy, the residual registers that each gate feeds and a
+simulation of the revision-1 netlist against the netlist of the RTL before
+the last mends show which of its nets carry the terms that the fix needs.
+Layout repair resizes, merges and rebuffers some of them, so the ECO
+script takes the gates below by name and their nets by query:
 
-* The clamps of I and Q select the residual multiplexers of the saturation
-  stage. Each is inverted by two inverters (``_50648_`` and ``_50649_``
-  for I, ``_50759_`` and ``_50774_`` for Q), and the sample step by one
-  (``_29842_``). An AND-OR-invert gate of one inverter of each clamp and
-  of the inverted step gives the clamp on a sample step.
+* The clamps of I and Q are OR gates (``_51277_`` and ``_35406_``) that
+  select the residual multiplexers of the saturation stage. The script
+  takes an inverter on each OR gate's output, the lighter-loaded first,
+  and a net that carries the inverted sample step, found through the
+  repeaters after the step register with their polarity, since repair's
+  inverter pairs leave a gate's name no guide to it. An AND-OR-invert
+  gate of the three gives the clamp on a sample step.
 * The adapt enable's register then takes 0, and its old D otherwise. A
   multiplexer selects the old D or a tie low, or a NOR takes the clamp on
   a step and the inverted old D, from a NAND with both inputs on that net.
   The multiplexer drives a long wire faster, so the NOR is taken only in
   another group whose wire from the clamps through the group to the
-  enable is shorter. The base outline takes the multiplexer and the
-  narrow outline the NOR, whose group stands 310 um from the clamps and
-  the enable against 794 um for the nearest group with a multiplexer.
-* Address 0 is decoded by a NAND (``_30331_``) of two partial decodes,
-  whose outputs are wired above Metal3, so a spare NAND decodes it again
-  from the same two terms. Bit 0 of the read data takes its ``ID`` term in
-  an AND-OR-invert gate (``_30337_``), whose output, low on address 0,
-  reaches the read register through ``_30349_``. That pin takes the
-  output through an inverter and an AND-OR-invert gate, which hold it
-  high on address 0. Bit 1 of the read data is set when an AND gate of the
-  inverted register terms (``_30415_``) is low, so one of its inputs takes
-  its old term through a multiplexer off address 0 and a tie low on it.
+  enable is shorter. The base outline takes the multiplexer, 306 um of
+  path, and the narrow outline the NOR, 299 um against 1,108 um for the
+  nearest group with a multiplexer.
+* Address 0 is decoded by an AND gate (``_30476_``) of two partial
+  decodes, address bits 0 to 3 and bits 4 to 7. Every copy of its output
+  is wired above Metal3 in both outlines, so a spare NAND decodes not
+  address 0 again from copies of the two terms. Bit 0 of the read data
+  takes its ``ID`` term in an AND-OR-invert gate (``_30478_``), whose
+  output, low on address 0, reaches the read register through
+  ``_30488_``. That pin takes the output through an inverter and a NAND
+  with not address 0, which hold it high on address 0. Bit 1 of the read
+  data is set when an AND gate of the inverted register terms
+  (``_30580_``) is low, so one of its inputs takes its old term through a
+  multiplexer off address 0 and a tie low on it.
 
 The synthesis names stand in both outlines, since the second outline
-reads the base's netlist. The fix needs six or seven spare gates: an
-``aoi21`` with a ``mux2``, or with a ``nand2`` and a ``nor2``, of one group
-for the clamp, and a ``nand2``, an ``inv``, an ``aoi21`` and a ``mux2`` of
-another for ``ID``. The
-equivalence check of the routed netlist against the patched RTL runs in
-the ECO stage, and sign-off proves the netlist against the patched copy's
-synthesis and its RTL.
+reads the base's netlist. Where one free group lies within the spare reach
+(section 10.6) of bit 0's and bit 1's pins, the ``ID`` gates come from it,
+with an AND-OR-invert gate and a tie low as bit 0's NAND. In both outlines
+of the mended netlist the nearest such group stands farther, because the
+groups round the read logic have pins under revision 1's wiring, so each
+gate comes from the free group nearest its own pins. A decode term whose
+only low-wired copy is the output of the decoder's own gate (a NOR of
+drive strength 1) goes through a spare buffer beside that gate when the
+NAND stands beyond the reach. The fix uses the spare gates of the
+following table.
+
+==================== ================================= ======================================
+Outline              Clamp                             ``ID``
+==================== ================================= ======================================
+Base                 ``aoi21``, ``mux2``               ``inv``, two ``nand2``, ``mux2``,
+                                                       ``buf`` for bits 4 to 7
+Narrow               ``aoi21``, ``nand2``, ``nor2``    ``inv``, two ``nand2``, ``mux2``,
+                                                       ``buf`` for each term
+==================== ================================= ======================================
+
+The equivalence check of the routed netlist against the patched RTL runs
+in the ECO stage, and sign-off proves the netlist against the patched
+copy's synthesis and its RTL.
 
 14.2 Spares and routing
 -----------------------
 
 The ECO script finds the spare gates by query: the free group nearest to
-the pins that its gates join, by the sum of the distances. Of each pair of
-clamp inverters, and of the three inputs of the AND gate of bit 1, it
-takes the first whose net is wired on Metal1 to Metal3 alone, because
-every changed net is routed again from the start on those layers, and it
-stops when a net that it must change is wired higher. The spare pins were
-open when revision 1 was routed, so its wiring runs over some of them. A
-group is taken only if each pin that the fix uses, and each pin left on
-the group's tie nets, has a Metal2 track over it that is clear of other
-nets along the pin, because the router reaches a Metal1 pin through a
-Via1 on such a track and cannot move the held wiring. The tie nets are
-routed again once the fix takes some of their loads.
+the pins that its gates join, by the sum of the distances. Of the clamp
+inverters, the copies of the step and of the decode terms, and the three
+inputs of the AND gate of bit 1, it takes only a net wired on Metal1 to
+Metal3 alone, because every changed net is routed again from the start on
+those layers, and it stops when a net that it must change is wired
+higher. The spare pins were open when revision 1 was routed, so its
+wiring runs over some of them. A group is taken only if each pin that the
+fix uses, and each pin left on the tie nets that the used gates leave,
+has a Metal2 track over it that is clear of other nets along the pin,
+because the router reaches a Metal1 pin through a Via1 on such a track
+and cannot move the held wiring. The tie nets are routed again once the
+fix takes some of their loads.
 
 The fix removes no filler and runs no detailed placement or filler step,
 because the decap cells are fillers to those commands and cannot go back
@@ -1080,20 +1104,25 @@ is then spliced into the patched DEF.
 
 The nets that the fix reroutes are counted in the following table. The
 bound on ``nets_rerouted`` in each ECO configuration is the larger count,
-19, which the narrow outline's fix takes.
+25, which the narrow outline's fix takes.
 
 ===================================== ====== =========================================
 Change                                Nets   Nets
 ===================================== ====== =========================================
 Clamp into the adapt enable           8 or 9 Two inverted clamps, the inverted step
                                              and the enable's old D, each with a pin
-                                             more or less; two new nets through the
+                                             more; two new nets through the
                                              multiplexer, three through the NOR; the
                                              group's tie high and tie low
-``ID`` bits 0 and 1                   10     The two partial decodes, bit 0's term
-                                             and the AND gate's old input; four new
-                                             nets; the group's tie high and tie low
-Total                                 18, 19
+``ID`` bits 0 and 1, base             14     The two partial decodes, bit 0's term
+                                             and the AND gate's old input; five new
+                                             nets with one buffered term; the tie
+                                             nets left by the gates of four groups
+                                             (five)
+``ID`` bits 0 and 1, narrow           16     The same, with six new nets for two
+                                             buffered terms and the tie nets of five
+                                             groups (six)
+Total                                 22, 25
 ===================================== ====== =========================================
 
 The fix changes five masks: Metal1, Via1, Metal2, Via2 and Metal3. The
@@ -1103,18 +1132,27 @@ Via3 upward stay as revision 1 has them.
 14.3 Timing of the new paths
 ----------------------------
 
-The clamp is among the latest signals of its cycle. At the slow corner the
-OR gate of the I clamp switches 8.95 ns after the launching edge, which
-reaches its register 2.39 ns late, in the base outline. The fix adds two
-gates of drive strength 1 on its path, with the wires out to the group and
-back, and no buffer can be added, so the path is read, not estimated:
-setup at the slow corner on the extracted ECO route, and hold at the fast
-corner. Of each pair of clamp inverters the lighter-loaded one is tried
-first. The first recipe, a NAND of the inverted clamps into a multiplexer
-in the nearest group that the router could reach, missed setup by 23 ps
-at sign-off in the narrow outline, where that group stood 380 um off the
-path (run 013). The address path of ``ID`` has several nanoseconds of
-slack.
+The clamp is among the latest signals of its cycle. The fix adds two or
+three gates of drive strength 1 on its path, with the wires out to the
+group and back, and no buffer can be added, so the path is read, not
+estimated: setup at the slow corner on the extracted ECO route, and hold
+at the fast corner. The first recipe of run 013, a NAND of the inverted
+clamps into a multiplexer in the nearest group that the router could
+reach, missed setup by 23 ps at sign-off in the narrow outline, where that
+group stood 380 um off the path. The address path of ``ID`` has room
+only while the decoder's gates drive short wires: with all four gates in
+one group 1 mm from the bits 4 to 7 decode, that NOR of drive strength 1
+took 3.45 ns and the path missed setup by 2.2 ns in the narrow outline
+(run 014), which the per-gate recipe and the buffer mend. The flow's
+figures for the new paths of run 014 are given in the following table;
+sign-off's are in the runs record.
+
+============== ======================= ======================= ================
+Outline        Clamp path, setup       ``ID`` paths, setup     Hold, worst
+============== ======================= ======================= ================
+Base           +1.630 ns               +2.464 ns               +0.434 ns
+Narrow         +1.207 ns               +0.430 ns               +0.421 ns
+============== ======================= ======================= ================
 
 14.4 Hand-off
 -------------
@@ -1287,15 +1325,16 @@ that sized these outlines. The outline is the chip's and the cells are not
 padded, so the floorplan check reports the utilization of these levels
 and does not hold it.
 
-Three settings differ from the revision-1 outlines. In the base outline
-the first global route left one edge one track over near (1325, 1188) um,
-and Metal2 keeps back 0.55 of its tracks instead of 0.60. In the second
-outline the lane taps at the tap master's pins left three edges one track
-over with each of five layer adjustments, and global placement targets a
-density of 0.50 instead of 0.55. The second outline also keeps cells off
-a 30 um band round the symbol delay line's north-west corner, where the
-wires between the tap master and the logic south of the north row turn
-round the macro and the first global route left one edge one track over.
+Every level, revision 1 included, keeps back 0.55 of Metal2's tracks,
+since at 0.60 the first global route of each mended netlist left one edge
+one track over near (1300, 1180) um. Two settings of the second outline
+differ from revision 1. The lane taps at the tap master's pins left three
+edges one track over with each of five layer adjustments, so global
+placement targets a density of 0.50 instead of 0.55. The level also keeps
+cells off a 40 um band round the symbol delay line's north-west corner,
+where the wires between the tap master and the logic south of the north
+row turn round the macro. The first global route left one edge one track
+over there with no band, and one at the east end of a 30 um band.
 
 The tree is built through the gates, each gate placed with its flops, and
 timing is repaired as before, hold included. Cells are downsized only by
