@@ -106,8 +106,8 @@ to Metal5 only.
 The static drop limit is 3% per rail (36 mV at 1.20 V) for the chip's grid
 down to the TopMetal1 pins and the block's grid below them together, since
 their drops add. The block takes a share of 0.1% per rail (1.2 mV), counted
-from the TopMetal1 pins, which covers the drop of 0.054% to 0.071% measured
-on its six delivered levels (sections 11 and 13). The chip's grid takes the
+from the TopMetal1 pins, which covers the drop of 0.045% to 0.070% measured
+on the delivered levels by run 014 (sections 11 and 13). The chip's grid takes the
 remaining 2.9% (34.8 mV).
 
 4 Clocks and resets
@@ -244,24 +244,22 @@ The chip must provide the following.
 9 Revision 2
 ============
 
-Revision 2 (plan, section 14) is a change of metal on the release 1.1
-layout of each outline. The chip receives, for each outline, the final
+Revision 2 (plan, section 14) is a change of metal on the revision-1
+layout of each outline, ``hawkmoth_ec`` and ``hawkmoth_ec_narrow``. The chip receives, for each outline, the final
 DEF and GDS of its ECO level (``build/hawkmoth_ec_eco1/final`` and
 ``build/hawkmoth_ec_narrow_eco1/final``) and the hand-off views: ``make views LEVEL=hawkmoth_ec_eco1`` in
 ``build/hawkmoth_ec_eco1/views``, and ``LEVEL=hawkmoth_ec_narrow_eco1`` for
 the narrow one. They hold the same files as section 7. In the spares list
 the gates that the fix uses are marked ``revision 2``, and so is every tie
 whose net reaches the logic or a used gate, with the pin that it holds
-(for example ``revision 2, tie of spare_034_aoi21/B1, spare_034_mux2/A0``);
-the rest are ``free``.
-The spare lists of release 1.2 showed these ties as free, and were
-corrected after its release runs. ``spares_left.rpt`` beside the final
-database counts the free gates by ninth of the core for the next fix.
+(for example ``revision 2, tie of spare_033_mux2/A0``); the rest are
+``free``. ``spares_left.rpt`` beside the final database counts the free
+gates by ninth of the core for the next fix.
 
 Only five masks differ from revision 1: Metal1, Via1, Metal2, Via2 and
 Metal3. Every base layer, the cells, fill and decap, and the wires and vias
-from Via3 upward are those of release 1.1, so the LEF abstract, the pins
-and the outline are unchanged. The netlist differs from revision 1 in
+from Via3 upward are those of the revision-1 level of the same outline, so
+the LEF abstract, the pins and the outline are unchanged. The netlist differs from revision 1 in
 connections alone, and the Liberty views in the timing of the changed
 paths. A host tells the revisions apart by the low byte of ``ID``: 0x01
 for revision 1 and 0x02 for revision 2.
@@ -284,16 +282,17 @@ those of the base.
 
 The following table gives each outline's power on the bench's workload at
 the typical corner, with its parasitics, and its static drop, both from
-sign-off run 009. Each supply is fed over its TopMetal1 pins, where the
+sign-off run 014. Revision 2's metal fix leaves the base outline's
+figures as they are. Each supply is fed over its TopMetal1 pins, where the
 chip's TopMetal2 straps reach them, so the drop is the block's own, which
 stays within its share of 0.1% per rail (section 3).
 
 ========================== ================== ======================
 Figure                     ``hawkmoth_ec``    ``hawkmoth_ec_narrow``
 ========================== ================== ======================
-Power (mW)                 45.5               45.5
+Power (mW)                 46.29              45.97
 SRAMs' share (mW)          3.57               3.57
-Static drop, worst rail    0.071% (0.85 mV)   0.054% (0.65 mV)
+Static drop, worst rail    0.070% (0.83 mV)   0.059% (0.71 mV)
 ========================== ================== ======================
 
 The SRAMs' power comes from their Liberty, whose clock pin carries the
@@ -304,12 +303,17 @@ energy of each read and write, at the access rates of the workload.
 
 The block has the following limitations.
 
+* ``hawkmoth_ec_narrow_eco1`` is not signed off: its metal fix misses
+  setup at the slow corner by 0.136 ns on the ``ID`` read path from
+  ``u_csr.access_addr`` to ``u_csr.ack_rdata[0]`` (run 014), so that
+  level meets its timing only with a core clock period 0.136 ns longer
+  than 8.695 ns.
 * Four mutants of the RTL survive the bench. The equivalence check finds 2
   and 23 unequal at SRAM pins, in timing and read data that the
   specification leaves open, and gives no answer on 6 and 106, which a
   reading of the RTL finds unobservable (run 010). Mutant 98 is caught by
   revision 2's bench, and in release 1.1 only by a long run.
-* The block holds 38,726 cells at synthesis, against the first estimate of
+* The block holds 38,748 cells at synthesis, against the first estimate of
   about 31,000. The plan is corrected to the synthesized count, and 10 lanes
   is the smallest value that the specification accepts.
 * After each tap load, 24 samples pass uncancelled, and samples also pass
@@ -322,7 +326,7 @@ The block has the following limitations.
 * The kit characterizes the SRAM fast Liberty at -55 C and the cells at
   -40 C, and the fast corner times the macros with that view as it is.
 * Only static drop is checked. Current density is not judged, and the dip
-  at a clock edge is an estimate. The narrow outline holds 3,426 pF of
+  at a clock edge is an estimate. The narrow outline holds 3,427 pF of
   decap, 2.1% under the plan's 3,500 pF, for an estimated dip of 86 mV
   against the 84 mV that the plan allows. Revision 2 keeps it, because a
   metal-only fix adds no cells.
@@ -358,7 +362,8 @@ The block has the following limitations.
 The low-power netlist of revision 2 (plan, section 15) is for the chip's
 next stepping, which is made on every layer. For each outline the chip
 receives a drop-in layout with the same outline, pins, pin layers and
-order, macro places and supply grid as release 1.1, so its abstract of
+order, macro places and supply grid as the revision-1 level of the same
+outline, so its abstract of
 the block and its pin plan stay as they are: ``build/hawkmoth_ec_lp`` for
 the base outline and ``build/hawkmoth_ec_narrow_lp`` for the second, with
 their hand-off views (``make views LEVEL=hawkmoth_ec_lp``, and
@@ -374,19 +379,17 @@ enable comes from registers of its own clock. The port registers, the
 synchronizers and both sides of the register crossing are not gated, so
 the port budgets rest on the same clock arrival as before.
 
-The two levels are release 1.3 (tag ``v1.3``), signed off by run 011's
-record run and its release runs, which gave the same slack, power and
-drop figures. The power figures of the two levels on the workload are
-given in the following table, at the typical corner with their
-parasitics, from run 011.
+The two levels are laid out from the mended RTL and signed off by run
+014. Their power figures on the workload are given in the following
+table, at the typical corner with their parasitics, from run 014.
 
 ========================== ====================== ==========================
 Figure                     ``hawkmoth_ec_lp``     ``hawkmoth_ec_narrow_lp``
 ========================== ====================== ==========================
-Power (mW)                 33.80                  34.33
+Power (mW)                 33.84                  34.46
 SRAMs' share (mW)          3.57                   3.57
-Static drop, worst rail    0.054% (0.64 mV)       0.061% (0.73 mV)
-Decap                      3,500 pF               3,452 pF
+Static drop, worst rail    0.045% (0.54 mV)       0.060% (0.72 mV)
+Decap                      3,500 pF               3,392 pF
 ========================== ====================== ==========================
 
 The figure rests on the activity of the bench's workload (test

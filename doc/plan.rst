@@ -821,8 +821,8 @@ to the TopMetal1 pins and the block's grid below them together, since their
 drops add. The block takes a share of 0.1% per rail (1.2 mV), counted from
 the TopMetal1 pins, and the chip's grid takes the remaining 2.9% (34.8 mV).
 The share covers the drop that the sign-off's static IR analysis measures on
-the six delivered levels, 0.054% to 0.071%, and the runs record gives the
-figure of each level. Each level's sign-off configuration limits the block's
+the delivered levels, 0.045% to 0.070% in run 014, and the runs record
+gives the figure of each level. Each level's sign-off configuration limits the block's
 own drop to 3%, so the share is met by the measured figures and not checked
 by that limit.
 
@@ -947,11 +947,11 @@ route this RTL, and the runs record gives their slack.
 
 The first estimate was about 31,000 cells: 27,100 in the units and about
 2,960 buffers on the wide nets below. The RTL at ``LANES`` = 10, the
-smallest accepted value, synthesizes to 38,686 cells (flat netlist), and
+smallest accepted value, synthesizes to 38,748 cells (flat netlist), and
 the plan is corrected to that figure. The specification's size check
 allows 1.5 times the planned 31,000, 46,500 cells. The following table
 gives the estimate by unit beside the count of the RTL as frozen before
-its four mends (run 013), from a synthesis that keeps the unit borders
+the mends of runs 013 and 014, from a synthesis that keeps the unit borders
 (``make counts``), so its total exceeds the flat netlist.
 
 ==================================================== ======== ======== ===== ===============================

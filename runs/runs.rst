@@ -19,7 +19,8 @@ compared the figures that ``runs/signoff.csv`` keeps (area among them),
 the slack, the power and the drop with the record runs; their cell counts
 are those of the record runs, not read again from their reports. Run 012 built
 no layout and has no row; its record gives its bench, proof and sign-off
-runs.
+runs. The narrow fix of run 014 was stopped after its slack check failed,
+so its hold, DRC and cell figures were not read.
 
 ==== ========================== ======== ============ ======= ====== ====== ======== ===== ======= =====================
 Run  Stage reached              Commit   Cells        WNS     TNS    Hold   Overflow DRC   Area    Record
@@ -71,4 +72,10 @@ Run  Stage reached              Commit   Cells        WNS     TNS    Hold   Over
 013  Narrow fix, record run     2bf69f3  -            +0.170  0      +0.100 0        0     0.98    013-mends-and-relayout
 013  Base LP, record run        2bf69f3  -            +0.695  0      +0.097 0        0     0.96    013-mends-and-relayout
 013  Narrow LP, record run      2bf69f3  -            +0.860  0      +0.092 0        0     0.97    013-mends-and-relayout
+014  Base, clean-checkout run   9bb5d19  48,560       +0.949  0      +0.089 0        0     0.98    014-load-capture-mends
+014  Narrow, clean-checkout run 9bb5d19  48,848       +0.899  0      +0.085 0        0     0.98    014-load-capture-mends
+014  Base fix, clean-checkout   9bb5d19  48,560       +0.949  0      +0.089 0        0     0.98    014-load-capture-mends
+014  Narrow fix, clean-checkout 9bb5d19  -            -0.136  -0.136 -      0        -     0.98    014-load-capture-mends
+014  Base LP, second run        9bb5d19  46,863       +0.977  0      +0.071 0        0     0.97    014-load-capture-mends
+014  Narrow LP, second run      9bb5d19  47,956       +0.965  0      +0.099 0        0     0.98    014-load-capture-mends
 ==== ========================== ======== ============ ======= ====== ====== ======== ===== ======= =====================
