@@ -106,9 +106,9 @@ to Metal5 only.
 The static drop limit is 3% per rail (36 mV at 1.20 V) for the chip's grid
 down to the TopMetal1 pins and the block's grid below them together, since
 their drops add. The block takes a share of 0.1% per rail (1.2 mV), counted
-from the TopMetal1 pins, which covers the drop of 0.045% to 0.070% measured
-on the delivered levels by run 014 (sections 11 and 13). The chip's grid takes the
-remaining 2.9% (34.8 mV).
+from the TopMetal1 pins, which covers the drop of 0.045% to 0.070% that
+run 014 measured on the five levels it signed off (sections 11 and 13).
+The chip's grid takes the remaining 2.9% (34.8 mV).
 
 4 Clocks and resets
 ===================
@@ -244,25 +244,26 @@ The chip must provide the following.
 9 Revision 2
 ============
 
-Revision 2 (plan, section 14) is a change of metal on the revision-1
-layout of each outline, ``hawkmoth_ec`` and ``hawkmoth_ec_narrow``. The chip receives, for each outline, the final
-DEF and GDS of its ECO level (``build/hawkmoth_ec_eco1/final`` and
-``build/hawkmoth_ec_narrow_eco1/final``) and the hand-off views: ``make views LEVEL=hawkmoth_ec_eco1`` in
-``build/hawkmoth_ec_eco1/views``, and ``LEVEL=hawkmoth_ec_narrow_eco1`` for
-the narrow one. They hold the same files as section 7. In the spares list
-the gates that the fix uses are marked ``revision 2``, and so is every tie
-whose net reaches the logic or a used gate, with the pin that it holds
-(for example ``revision 2, tie of spare_033_mux2/A0``); the rest are
-``free``. ``spares_left.rpt`` beside the final database counts the free
-gates by ninth of the core for the next fix.
+Revision 2 (plan, section 14) is a change of metal on the revision-1 layout
+of each outline, ``hawkmoth_ec`` and ``hawkmoth_ec_narrow``. The chip
+receives, for each outline, the final DEF and GDS of its ECO level
+(``build/hawkmoth_ec_eco1/final`` and
+``build/hawkmoth_ec_narrow_eco1/final``) and the hand-off views: ``make
+views LEVEL=hawkmoth_ec_eco1`` in ``build/hawkmoth_ec_eco1/views``, and
+``LEVEL=hawkmoth_ec_narrow_eco1`` for the narrow one. They hold the same
+files as section 7. In the spares list the gates that the fix uses are
+marked ``revision 2``, and so is every tie whose net reaches the logic or a
+used gate, with the pin that it holds (for example ``revision 2, tie of
+spare_033_mux2/A0``); the rest are ``free``. ``spares_left.rpt`` beside the
+final database counts the free gates by ninth of the core for the next fix.
 
 Only five masks differ from revision 1: Metal1, Via1, Metal2, Via2 and
 Metal3. Every base layer, the cells, fill and decap, and the wires and vias
 from Via3 upward are those of the revision-1 level of the same outline, so
-the LEF abstract, the pins and the outline are unchanged. The netlist differs from revision 1 in
-connections alone, and the Liberty views in the timing of the changed
-paths. A host tells the revisions apart by the low byte of ``ID``: 0x01
-for revision 1 and 0x02 for revision 2.
+the LEF abstract, the pins and the outline are unchanged. The netlist
+differs from revision 1 in connections alone, and the Liberty views in the
+timing of the changed paths. A host tells the revisions apart by the low
+byte of ``ID``: 0x01 for revision 1 and 0x02 for revision 2.
 
 10 Second outline
 =================
@@ -363,8 +364,7 @@ The low-power netlist of revision 2 (plan, section 15) is for the chip's
 next stepping, which is made on every layer. For each outline the chip
 receives a drop-in layout with the same outline, pins, pin layers and
 order, macro places and supply grid as the revision-1 level of the same
-outline, so its abstract of
-the block and its pin plan stay as they are: ``build/hawkmoth_ec_lp`` for
+outline, so its abstract of the block and its pin plan stay as they are: ``build/hawkmoth_ec_lp`` for
 the base outline and ``build/hawkmoth_ec_narrow_lp`` for the second, with
 their hand-off views (``make views LEVEL=hawkmoth_ec_lp``, and
 ``LEVEL=hawkmoth_ec_narrow_lp``). The views hold the same files as section

@@ -821,10 +821,10 @@ to the TopMetal1 pins and the block's grid below them together, since their
 drops add. The block takes a share of 0.1% per rail (1.2 mV), counted from
 the TopMetal1 pins, and the chip's grid takes the remaining 2.9% (34.8 mV).
 The share covers the drop that the sign-off's static IR analysis measures on
-the delivered levels, 0.045% to 0.070% in run 014, and the runs record
-gives the figure of each level. Each level's sign-off configuration limits the block's
-own drop to 3%, so the share is met by the measured figures and not checked
-by that limit.
+the five levels that run 014 signed off, 0.045% to 0.070%, and the runs
+record gives the figure of each level. Each level's sign-off configuration
+limits the block's own drop to 3%, so the share is met by the measured
+figures and not checked by that limit.
 
 11.1 Decoupling
 ---------------
