@@ -47,7 +47,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 25
+max = 23
 
 # ----------------------------------------------------------------------------
 # Macros

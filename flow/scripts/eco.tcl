@@ -274,8 +274,10 @@ proc pin_reachable {group iterm} {
 
 # The free group nearest to the pins that its gates join, by the sum of
 # the distances from each gate kind to those pins, among the groups whose
-# pins for this change the router can reach
-proc nearest_group {kinds pins {required 1}} {
+# pins for this change the router can reach. Tie cells named in joined_ties
+# (tie_hi, tie_lo0) give a gate input their level, so their nets gain a pin
+# and are routed again too
+proc nearest_group {kinds pins {required 1} {joined_ties {}}} {
     set block [ord::get_db_block]
     set best ""
     set best_distance 1e18
@@ -294,6 +296,15 @@ proc nearest_group {kinds pins {required 1}} {
             foreach iterm [[$block findInst ${group}_$kind] getITerms] {
                 lappend iterms $iterm
                 if {[$iterm isInputSignal]} { dict set ties [[$iterm getNet] getName] 1 }
+            }
+        }
+        foreach kind $joined_ties {
+            set tie_cell [$block findInst ${group}_$kind]
+            if {$tie_cell eq "NULL"} { set free 0; continue }
+            foreach output [$tie_cell getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    dict set ties [[$output getNet] getName] 1
+                }
             }
         }
         foreach tie [dict keys $ties] {
@@ -458,13 +469,13 @@ set clamp_group $group
 
 # ID revision bits. Not address 0 is taken from a copy of the address
 # decoder's output (the AND gate _30476_) that is wired on Metal1 to Metal3,
-# inverted, or through a group's NAND with both inputs on it. Where every
-# copy is wired higher, the NAND decodes address 0 again from the AND
-# gate's two terms (address bits 0 to 3, and bits 4 to 7). Bit 0's term of
-# the read data, low on address 0, is held high there by an inverter and
-# an AND-OR-invert gate. Bit 1's read data is set when an AND gate of the
+# inverted, or through a spare that serves as an inverter. Where every
+# copy is wired higher, a NAND decodes address 0 again from the AND gate's
+# two terms (address bits 0 to 3, and bits 4 to 7). Bit 0's term of the
+# read data, low on address 0, is held high there by a NAND of its inverse
+# and not address 0. Bit 1's read data is set when an AND gate of the
 # inverted register terms is low, so one of its inputs takes its old term
-# through the multiplexer only off address 0, and the tie low on address 0
+# through a multiplexer only off address 0, and the tie low on address 0
 set bit_0_pin {}
 foreach pin {A B C D} {
     if {[pin_net _30488_/$pin] eq [pin_net _30478_/Y]} { set bit_0_pin _30488_/$pin }
@@ -502,11 +513,74 @@ proc spare_pin {group kind pin} {
     return [[[ord::get_db_block] findInst ${group}_$kind] findITerm $pin]
 }
 
-set bit_0_low [new_net eco_id_bit_0_low]
+# The gates of a group that serve as an inverter: its inverter, its NAND
+# or AND-OR-invert gate with every input on the net, or its XOR gate with
+# one input on the net and the other left on the group's tie high
+proc inverter_kinds {group} {
+    set block [ord::get_db_block]
+    set kinds {inv nand2 aoi21}
+    set xor [$block findInst ${group}_xor2]
+    if {$xor ne "NULL"} {
+        set tie [net_driver [[$xor findITerm B] getNet]]
+        if {$tie ne "NULL" && [[$tie getMTerm] getName] eq "L_HI"} { lappend kinds xor2 }
+    }
+    return $kinds
+}
+
+# A new net that carries the inverse of a net, from the free gate that
+# serves as an inverter and stands nearest the pins given
+set inverter_groups {}
+proc place_inverter {net name pins} {
+    set block [ord::get_db_block]
+    set best ""
+    set best_distance 1e18
+    foreach kind {inv nand2 aoi21 xor2} {
+        set group [nearest_group [list $kind] $pins 0]
+        # The nearest group may lack an XOR on its tie high; take the
+        # nearest that has one
+        while {$group ne "" && $kind ni [inverter_kinds $group]} {
+            dict set ::spares_used ${group}_$kind skipped
+            set group [nearest_group [list $kind] $pins 0]
+        }
+        dict for {name_used use} $::spares_used {
+            if {$use eq "skipped"} { dict unset ::spares_used $name_used }
+        }
+        if {$group eq ""} continue
+        lassign [pin_place [lindex [[$block findInst ${group}_$kind] getITerms] 0]] x0 y0
+        set distance 0
+        foreach pin $pins {
+            lassign [pin_place [find_pin $pin]] x1 y1
+            set distance [expr {$distance + abs($x1 - $x0) + abs($y1 - $y0)}]
+        }
+        if {$distance < $best_distance} {
+            set best [list $group $kind]
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        stop_flow "eco: no free spare gate inverts [$net getName]"
+    }
+    lassign $best group kind
+    set inverse [new_net $name]
+    switch $kind {
+        inv   { set inputs {A} ;          set output Y }
+        nand2 { set inputs {A B} ;        set output Y }
+        aoi21 { set inputs {A1 A2 B1} ;   set output Y }
+        xor2  { set inputs {A} ;          set output X }
+    }
+    foreach input $inputs {
+        join_pin ${group}_$kind/$input $net
+    }
+    join_pin ${group}_$kind/$output $inverse
+    lappend ::inverter_groups $group
+    return $inverse
+}
+
 set id_bit_0  [new_net eco_id_bit_0]
 set id_bit_1  [new_net eco_id_bit_1]
 if {![beyond_reach [spare_pin $group aoi21 Y] $bit_0_pin] && ![beyond_reach [spare_pin $group mux2 X] $read_pin]} {
     # One group. Its AND-OR-invert gate, with a tie low, is bit 0's NAND.
+    set bit_0_low [new_net eco_id_bit_0_low]
     if {$decode_a ne "NULL"} {
         set not_address_0 [new_net eco_not_address_0]
         join_pin ${group}_nand2/A $decode_a
@@ -528,45 +602,46 @@ if {![beyond_reach [spare_pin $group aoi21 Y] $bit_0_pin] && ![beyond_reach [spa
 } else {
     # Where the nearest whole group lies beyond the spare reach of the read
     # logic, its gates would drive long wires, so each gate comes from the
-    # free group nearest its own pins: an inverter and a NAND for bit 0, a
-    # multiplexer for bit 1, and the NAND of the decode beside them. A term
-    # that a decoder gate drives from beyond the reach goes through a spare
-    # buffer beside that gate, which is too weak for the wire.
-    set bit_0_group [nearest_group {inv nand2} [list $bit_0_pin]]
-    set mux_group   [nearest_group {mux2} [list $read_pin]]
-    join_pin ${bit_0_group}_inv/A   $bit_0
-    join_pin ${bit_0_group}_inv/Y   $bit_0_low
-    join_pin ${bit_0_group}_nand2/A $bit_0_low
+    # free group nearest its own pins: a NAND of the inverted old term and
+    # not address 0 for bit 0, a multiplexer for bit 1, and the NAND of the
+    # decode beside them. The bits 4 to 7 term, which a decoder gate of
+    # drive strength 1 drives from afar, is inverted beside that gate by a
+    # spare that serves as an inverter, and inverted back beside the NAND,
+    # so that a spare gate drives the long wire and the decoder gate only a
+    # short one.
+    set bit_0_group [nearest_group {nand2} [list $bit_0_pin]]
     join_pin ${bit_0_group}_nand2/Y $id_bit_0
+    set bit_0_low [place_inverter $bit_0 eco_id_bit_0_low [list ${bit_0_group}_nand2/A]]
+    join_pin ${bit_0_group}_nand2/A $bit_0_low
+    set mux_group   [nearest_group {mux2} [list $read_pin]]
     join_pin ${mux_group}_mux2/A0   [pin_net ${mux_group}_tie_lo0/L_LO]
     join_pin ${mux_group}_mux2/A1   $read_term
     join_pin ${mux_group}_mux2/X    $id_bit_1
     set id_group [list $bit_0_group $mux_group]
     if {$decode_a ne "NULL"} {
-        set decode_group [nearest_group {nand2} [list ${bit_0_group}_nand2/B ${mux_group}_mux2/S _30476_/X]]
-        set inputs {}
-        foreach term [list $decode_a $decode_b] side {a b} {
-            set driver [net_driver $term]
-            if {$driver ne "NULL" && [repeater_kind [$driver getInst]] eq "" \
-                    && [beyond_reach [spare_pin $decode_group nand2 Y] [[$driver getInst] getName]/[[$driver getMTerm] getName]]} {
-                set buffer_group [nearest_group {buf} [list [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
-                set repeated [new_net eco_decode_$side]
-                join_pin ${buffer_group}_buf/A $term
-                join_pin ${buffer_group}_buf/X $repeated
-                lappend id_group $buffer_group
-                set term $repeated
+        if {$decode_a eq $decode_b} {
+            set not_address_0 [place_inverter $decode_a eco_not_address_0 [list ${bit_0_group}_nand2/B ${mux_group}_mux2/S]]
+        } else {
+            set decode_low [low_wired_copy _30476_/B 1 0]
+            if {$decode_low eq "NULL"} {
+                set driver [net_driver $decode_b]
+                set decode_low [place_inverter $decode_b eco_decode_b_low \
+                    [list [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
             }
-            lappend inputs $term
+            set driver [net_driver $decode_low]
+            set decode_group [nearest_group {nand2} [list ${bit_0_group}_nand2/B ${mux_group}_mux2/S \
+                [[$driver getInst] getName]/[[$driver getMTerm] getName] _30476_/X]]
+            join_pin ${decode_group}_nand2/A $decode_a
+            set decode_high [place_inverter $decode_low eco_decode_b [list ${decode_group}_nand2/B]]
+            set not_address_0 [new_net eco_not_address_0]
+            join_pin ${decode_group}_nand2/B $decode_high
+            join_pin ${decode_group}_nand2/Y $not_address_0
+            lappend id_group $decode_group
         }
-        set not_address_0 [new_net eco_not_address_0]
-        join_pin ${decode_group}_nand2/A [lindex $inputs 0]
-        join_pin ${decode_group}_nand2/B [lindex $inputs 1]
-        join_pin ${decode_group}_nand2/Y $not_address_0
-        lappend id_group $decode_group
     }
     join_pin ${bit_0_group}_nand2/B $not_address_0
     join_pin ${mux_group}_mux2/S    $not_address_0
-    set id_group [lsort -unique $id_group]
+    set id_group [lsort -unique [concat $id_group $::inverter_groups]]
 }
 join_pin $bit_0_pin $id_bit_0
 join_pin $read_pin  $id_bit_1
