@@ -187,8 +187,10 @@ pictures: $(CONGESTION_PICTURE) $(LAYOUT_PICTURE)
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Sign-off's own parallel jobs, a share of the cores for each outline
-SIGNOFF_JOBS ?= 6
+# Sign-off's own parallel jobs, a share of the cores for each outline, and
+# the number of levels signed off at a time
+SIGNOFF_JOBS     ?= 4
+SIGNOFF_PARALLEL ?= 3
 SIGNOFF_DIR := build/signoff/$(LEVEL)
 SIGNOFF_LOG := build/signoff/$(LEVEL).log
 SIGNOFF_PID := build/signoff/$(LEVEL).pid
@@ -201,11 +203,13 @@ signoff-level: $(FINAL_DEF) $(FINAL_GDS) views
 	$(SIGNOFF_TOOL) run $(SIGNOFF) --out $(SIGNOFF_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	$(MAKE) final-checks
 
-# Every level, two runs at a time, which fit in memory. Each base is placed
-# first, since its narrow outline starts from the base's scan netlist, and
-# the patched copies are synthesized first. SIGNOFF_LEVELS picks some of
-# them; LEVEL on the command line picks one
-SIGNOFF_LEVELS ?= $(LEVELS) $(ECO_LEVELS) $(LP_LEVELS)
+# Every level, SIGNOFF_PARALLEL runs at a time. Each base is placed first,
+# since its narrow outline starts from the base's scan netlist, and the
+# patched copies are synthesized first. The levels start in the order
+# given, so the metal fixes start after the runs that build the layouts
+# they start from. SIGNOFF_LEVELS picks some of them; LEVEL on the command
+# line picks one
+SIGNOFF_LEVELS ?= $(LEVELS) $(BASE)_lp $(ECO_LEVELS) $(NARROW)_lp
 LP_SIGNED      := $(filter $(LP_LEVELS),$(SIGNOFF_LEVELS))
 
 ifeq ($(origin LEVEL),command line)
@@ -216,7 +220,7 @@ signoff:
 	$(MAKE) --no-print-directory LEVEL=$(BASE) place
 	$(if $(LP_SIGNED),$(MAKE) --no-print-directory LEVEL=$(BASE)_lp place)
 	$(MAKE) --no-print-directory eco-synth
-	$(MAKE) --no-print-directory -j 2 $(addprefix signoff-,$(SIGNOFF_LEVELS))
+	$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) $(addprefix signoff-,$(SIGNOFF_LEVELS))
 	$(if $(filter $(LEVELS),$(SIGNOFF_LEVELS)),$(MAKE) --no-print-directory compare-pins PINS_STAGE=final)
 	$(if $(filter $(ECO_LEVELS),$(SIGNOFF_LEVELS)),$(MAKE) --no-print-directory compare-pins PINS_STAGE=final \
 	    $(foreach level,$(ECO_LEVELS),$(if $(findstring $(NARROW),$(level)),PINS_NARROW,PINS_BASE)=$(level)))
