@@ -23,14 +23,14 @@ hawkmoth_ec_eco1,core_area_um2,4.27026e+06
 hawkmoth_ec_eco1,die_area_um2,4.30992e+06
 hawkmoth_ec_eco1,excepted_endpoints,27708
 hawkmoth_ec_eco1,exceptions,8
-hawkmoth_ec_eco1,hold_slack_ns,0.089317
+hawkmoth_ec_eco1,hold_slack_ns,0.089318
 hawkmoth_ec_eco1,max_delays_ns,8.695
 hawkmoth_ec_eco1,period_ns,8.695
-hawkmoth_ec_eco1,power_mw,46.2926
+hawkmoth_ec_eco1,power_mw,46.2925
 hawkmoth_ec_eco1,setup_slack_ns,0.949232
 hawkmoth_ec_eco1,synth_cells,38731
 hawkmoth_ec_eco1,timed_endpoints,80204
-hawkmoth_ec_eco1,wire_length_um,3.60713e+06
+hawkmoth_ec_eco1,wire_length_um,3.60613e+06
 hawkmoth_ec_lp,bench_cycles_per_sample,10
 hawkmoth_ec_lp,bench_estimate_cycles,330414
 hawkmoth_ec_lp,bench_latency_cycles,4
@@ -66,19 +66,19 @@ hawkmoth_ec_narrow,wire_length_um,3.87634e+06
 hawkmoth_ec_narrow_eco1,bench_cycles_per_sample,10
 hawkmoth_ec_narrow_eco1,bench_estimate_cycles,330414
 hawkmoth_ec_narrow_eco1,bench_latency_cycles,4
-hawkmoth_ec_narrow_eco1,cell_area_um2,978430
+hawkmoth_ec_narrow_eco1,cell_area_um2,981338
 hawkmoth_ec_narrow_eco1,core_area_um2,3.96457e+06
 hawkmoth_ec_narrow_eco1,die_area_um2,4.00268e+06
 hawkmoth_ec_narrow_eco1,excepted_endpoints,27708
 hawkmoth_ec_narrow_eco1,exceptions,8
-hawkmoth_ec_narrow_eco1,hold_slack_ns,0.099692
+hawkmoth_ec_narrow_eco1,hold_slack_ns,0.085258
 hawkmoth_ec_narrow_eco1,max_delays_ns,8.695
 hawkmoth_ec_narrow_eco1,period_ns,8.695
-hawkmoth_ec_narrow_eco1,power_mw,46.0443
-hawkmoth_ec_narrow_eco1,setup_slack_ns,0.169719
-hawkmoth_ec_narrow_eco1,synth_cells,38737
+hawkmoth_ec_narrow_eco1,power_mw,45.9723
+hawkmoth_ec_narrow_eco1,setup_slack_ns,0.898521
+hawkmoth_ec_narrow_eco1,synth_cells,38731
 hawkmoth_ec_narrow_eco1,timed_endpoints,80204
-hawkmoth_ec_narrow_eco1,wire_length_um,3.67014e+06
+hawkmoth_ec_narrow_eco1,wire_length_um,3.87933e+06
 hawkmoth_ec_narrow_lp,bench_cycles_per_sample,10
 hawkmoth_ec_narrow_lp,bench_estimate_cycles,330414
 hawkmoth_ec_narrow_lp,bench_latency_cycles,4
