@@ -302,10 +302,10 @@ R42  No test reset the core while the estimator   minor    Tests of both from th
 Seven faults of revision 1, revision 2 and the low-power levels broke the
 requirements, the ATSC standard or the interface specification, and each
 was mended in the RTL, after which all six levels were laid out and signed
-off again: R43 to R46 in run 013, and R49 to R51 in run 014. They are
-listed in the following table in the same form, with the test of each,
-which fails on the RTL before the mend, and with the cases of the flow
-that the mended netlists raised.
+off again: R43 to R46 in run 013, and R49 to R51 in runs 014 and 015.
+They are listed in the following table in the same form, with the test of
+each, which fails on the RTL before the mend, and with the cases of the
+flow that the mended netlists raised.
 
 ==== ============================================ ======== ====================================== ==========================
 Case Failing case                                 Severity Fix                                    Covered by
@@ -366,6 +366,13 @@ R53  The first global route of the mended         minor    Metal2 adjustment 0.5
      outline, and one Metal3 edge at the east              level (Plan 15.5).                     (run 014)
      end of the narrow low-power level's corner
      band.
+R54  The narrow outline's metal fix missed setup  serious  The decode term is inverted beside     Sign-off slack of
+     at the slow corner by 0.136 ns on the ID              the NOR by a spare that serves as an   ``hawkmoth_ec_narrow_eco1``
+     read path: the NOR of the bits 4 to 7                 inverter and inverted back beside the  and of
+     decode and three spare gates of drive                 decode NAND; no spare buffer (Plan     ``hawkmoth_ec_eco1``
+     strength 1 drove long wires, and the flow             14.1, 14.3).                           (run 015)
+     read the path 0.566 ns better than
+     sign-off did.
 ==== ============================================ ======== ====================================== ==========================
 
 7 Coverage

@@ -107,7 +107,7 @@ The static drop limit is 3% per rail (36 mV at 1.20 V) for the chip's grid
 down to the TopMetal1 pins and the block's grid below them together, since
 their drops add. The block takes a share of 0.1% per rail (1.2 mV), counted
 from the TopMetal1 pins, which covers the drop of 0.045% to 0.070% that
-run 014 measured on the five levels it signed off (sections 11 and 13).
+run 015 measured on the six levels (sections 11 and 13).
 The chip's grid takes the remaining 2.9% (34.8 mV).
 
 4 Clocks and resets
@@ -283,8 +283,8 @@ those of the base.
 
 The following table gives each outline's power on the bench's workload at
 the typical corner, with its parasitics, and its static drop, both from
-sign-off run 014. Revision 2's metal fix leaves the base outline's
-figures as they are. Each supply is fed over its TopMetal1 pins, where the
+sign-off run 015. Revision 2's metal fix leaves each outline's
+figures as they are, within 0.01 mW. Each supply is fed over its TopMetal1 pins, where the
 chip's TopMetal2 straps reach them, so the drop is the block's own, which
 stays within its share of 0.1% per rail (section 3).
 
@@ -304,11 +304,6 @@ energy of each read and write, at the access rates of the workload.
 
 The block has the following limitations.
 
-* ``hawkmoth_ec_narrow_eco1`` is not signed off: its metal fix misses
-  setup at the slow corner by 0.136 ns on the ``ID`` read path from
-  ``u_csr.access_addr`` to ``u_csr.ack_rdata[0]`` (run 014), so that
-  level meets its timing only with a core clock period 0.136 ns longer
-  than 8.695 ns.
 * Four mutants of the RTL survive the bench. The equivalence check finds 2
   and 23 unequal at SRAM pins, in timing and read data that the
   specification leaves open, and gives no answer on 6 and 106, which a
@@ -380,8 +375,8 @@ synchronizers and both sides of the register crossing are not gated, so
 the port budgets rest on the same clock arrival as before.
 
 The two levels are laid out from the mended RTL and signed off by run
-014. Their power figures on the workload are given in the following
-table, at the typical corner with their parasitics, from run 014.
+015. Their power figures on the workload are given in the following
+table, at the typical corner with their parasitics, from run 015.
 
 ========================== ====================== ==========================
 Figure                     ``hawkmoth_ec_lp``     ``hawkmoth_ec_narrow_lp``

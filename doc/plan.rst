@@ -821,7 +821,7 @@ to the TopMetal1 pins and the block's grid below them together, since their
 drops add. The block takes a share of 0.1% per rail (1.2 mV), counted from
 the TopMetal1 pins, and the chip's grid takes the remaining 2.9% (34.8 mV).
 The share covers the drop that the sign-off's static IR analysis measures on
-the five levels that run 014 signed off, 0.045% to 0.070%, and the runs
+the six levels that run 015 signed off, 0.045% to 0.070%, and the runs
 record gives the figure of each level. Each level's sign-off configuration
 limits the block's own drop to 3%, so the share is met by the measured
 figures and not checked by that limit.
@@ -1046,8 +1046,8 @@ script takes the gates below by name and their nets by query:
   address 0 again from copies of the two terms. Bit 0 of the read data
   takes its ``ID`` term in an AND-OR-invert gate (``_30478_``), whose
   output, low on address 0, reaches the read register through
-  ``_30488_``. That pin takes the output through an inverter and a NAND
-  with not address 0, which hold it high on address 0. Bit 1 of the read
+  ``_30488_``. That pin takes a NAND of the output's inverse and not
+  address 0, which holds it high on address 0. Bit 1 of the read
   data is set when an AND gate of the inverted register terms
   (``_30580_``) is low, so one of its inputs takes its old term through a
   multiplexer off address 0 and a tie low on it.
@@ -1058,19 +1058,25 @@ reads the base's netlist. Where one free group lies within the spare reach
 with an AND-OR-invert gate and a tie low as bit 0's NAND. In both outlines
 of the mended netlist the nearest such group stands farther, because the
 groups round the read logic have pins under revision 1's wiring, so each
-gate comes from the free group nearest its own pins. A decode term whose
-only low-wired copy is the output of the decoder's own gate (a NOR of
-drive strength 1) goes through a spare buffer beside that gate when the
-NAND stands beyond the reach. The fix uses the spare gates of the
+gate comes from the free group nearest its own pins. An inverse comes from
+the free spare nearest the pins that it feeds that serves as an inverter:
+an inverter, a NAND or AND-OR-invert gate with every input on the net, or
+an XOR gate whose other input stays on the group's tie high. The NAND of
+the decode takes the bits 4 to 7 term twice inverted: first a copy wired
+on Metal1 to Metal3 of its inverse where one exists (the base outline's),
+or else a spare beside the decoder's own gate, a NOR of drive strength 1,
+so that a spare gate and not that NOR drives the wire to the read logic;
+then a spare beside the NAND. The fix uses the spare gates of the
 following table.
 
 ==================== ================================= ======================================
 Outline              Clamp                             ``ID``
 ==================== ================================= ======================================
-Base                 ``aoi21``, ``mux2``               ``inv``, two ``nand2``, ``mux2``,
-                                                       ``buf`` for bits 4 to 7
-Narrow               ``aoi21``, ``nand2``, ``nor2``    ``inv``, two ``nand2``, ``mux2``,
-                                                       ``buf`` for each term
+Base                 ``aoi21``, ``mux2``               two ``nand2``, two ``aoi21`` as
+                                                       inverters, ``mux2``
+Narrow               ``aoi21``, ``nand2``, ``nor2``    three ``nand2``, one as an inverter
+                                                       beside the decoder, two ``aoi21`` as
+                                                       inverters, ``mux2``
 ==================== ================================= ======================================
 
 The equivalence check of the routed netlist against the patched RTL runs
@@ -1104,7 +1110,7 @@ is then spliced into the patched DEF.
 
 The nets that the fix reroutes are counted in the following table. The
 bound on ``nets_rerouted`` in each ECO configuration is the larger count,
-25, which the narrow outline's fix takes.
+23, which the narrow outline's fix takes.
 
 ===================================== ====== =========================================
 Change                                Nets   Nets
@@ -1114,15 +1120,15 @@ Clamp into the adapt enable           8 or 9 Two inverted clamps, the inverted s
                                              more; two new nets through the
                                              multiplexer, three through the NOR; the
                                              group's tie high and tie low
-``ID`` bits 0 and 1, base             14     The two partial decodes, bit 0's term
-                                             and the AND gate's old input; five new
-                                             nets with one buffered term; the tie
-                                             nets left by the gates of four groups
-                                             (five)
-``ID`` bits 0 and 1, narrow           16     The same, with six new nets for two
-                                             buffered terms and the tie nets of five
-                                             groups (six)
-Total                                 22, 25
+``ID`` bits 0 and 1, base             12     The bits 0 to 3 decode, the inverted
+                                             bits 4 to 7 decode, bit 0's term and
+                                             the AND gate's old input; five new
+                                             nets; three tie nets of two groups
+``ID`` bits 0 and 1, narrow           14     The same with the bits 4 to 7 decode
+                                             itself, and six new nets, one for its
+                                             inverse beside the decoder; four tie
+                                             nets of four groups
+Total                                 20, 23
 ===================================== ====== =========================================
 
 The fix changes five masks: Metal1, Via1, Metal2, Via2 and Metal3. The
@@ -1143,15 +1149,21 @@ group stood 380 um off the path. The address path of ``ID`` has room
 only while the decoder's gates drive short wires: with all four gates in
 one group 1 mm from the bits 4 to 7 decode, that NOR of drive strength 1
 took 3.45 ns and the path missed setup by 2.2 ns in the narrow outline
-(run 014), which the per-gate recipe and the buffer mend. The flow's
-figures for the new paths of run 014 are given in the following table;
-sign-off's are in the runs record.
+(run 014). Taken per gate, with a spare buffer beside that NOR, the path
+still ran through four gates of drive strength 1 on long wires: the NOR
+drove 86 fF out to the buffer 400 um away, the buffer 223 fF to the
+decode NAND, and the NAND 111 fF on to bit 0's NAND, 6.0 ns from the NOR's
+input, and it missed setup by 0.136 ns at sign-off, where the flow read
++0.430 ns (run 014). Inverting the term beside the NOR leaves the NOR a
+short wire, and a spare that drives the long one, in the recipe above.
+The flow's figures for the new paths of run 015 are given in the
+following table; sign-off's are in the runs record.
 
 ============== ======================= ======================= ================
 Outline        Clamp path, setup       ``ID`` paths, setup     Hold, worst
 ============== ======================= ======================= ================
-Base           +1.630 ns               +2.464 ns               +0.434 ns
-Narrow         +1.207 ns               +0.430 ns               +0.421 ns
+Base           +1.630 ns               +1.829 ns               +0.434 ns
+Narrow         +1.207 ns               +1.438 ns               +0.421 ns
 ============== ======================= ======================= ================
 
 14.4 Hand-off

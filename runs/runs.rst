@@ -78,4 +78,10 @@ Run  Stage reached              Commit   Cells        WNS     TNS    Hold   Over
 014  Narrow fix, clean-checkout 9bb5d19  -            -0.136  -0.136 -      0        -     0.98    014-load-capture-mends
 014  Base LP, second run        9bb5d19  46,863       +0.977  0      +0.071 0        0     0.97    014-load-capture-mends
 014  Narrow LP, second run      9bb5d19  47,956       +0.965  0      +0.099 0        0     0.98    014-load-capture-mends
+015  Base, clean-checkout run   f807b4c  48,560       +0.949  0      +0.089 0        0     0.98    015-id-path-fix
+015  Narrow, clean-checkout run f807b4c  48,848       +0.899  0      +0.085 0        0     0.98    015-id-path-fix
+015  Base fix, clean-checkout   f807b4c  48,560       +0.949  0      +0.089 0        0     0.98    015-id-path-fix
+015  Narrow fix, clean-checkout f807b4c  48,848       +0.899  0      +0.085 0        0     0.98    015-id-path-fix
+015  Base LP, clean-checkout    f807b4c  46,863       +0.977  0      +0.071 0        0     0.97    015-id-path-fix
+015  Narrow LP, clean-checkout  f807b4c  47,956       +0.965  0      +0.099 0        0     0.98    015-id-path-fix
 ==== ========================== ======== ============ ======= ====== ====== ======== ===== ======= =====================
