@@ -274,10 +274,8 @@ proc pin_reachable {group iterm} {
 
 # The free group nearest to the pins that its gates join, by the sum of
 # the distances from each gate kind to those pins, among the groups whose
-# pins for this change the router can reach. Tie cells named in joined_ties
-# (tie_hi, tie_lo0) give a gate input their level, so their nets gain a pin
-# and are routed again too
-proc nearest_group {kinds pins {required 1} {joined_ties {}}} {
+# pins for this change the router can reach
+proc nearest_group {kinds pins {required 1}} {
     set block [ord::get_db_block]
     set best ""
     set best_distance 1e18
@@ -296,15 +294,6 @@ proc nearest_group {kinds pins {required 1} {joined_ties {}}} {
             foreach iterm [[$block findInst ${group}_$kind] getITerms] {
                 lappend iterms $iterm
                 if {[$iterm isInputSignal]} { dict set ties [[$iterm getNet] getName] 1 }
-            }
-        }
-        foreach kind $joined_ties {
-            set tie_cell [$block findInst ${group}_$kind]
-            if {$tie_cell eq "NULL"} { set free 0; continue }
-            foreach output [$tie_cell getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    dict set ties [[$output getNet] getName] 1
-                }
             }
         }
         foreach tie [dict keys $ties] {
