@@ -370,8 +370,8 @@ R54  The narrow outline's metal fix missed setup  serious  The decode term is in
      at the slow corner by 0.136 ns on the ID              the NOR by a spare that serves as an   ``hawkmoth_ec_narrow_eco1``
      read path: the NOR of the bits 4 to 7                 inverter and inverted back beside the  and of
      decode and three spare gates of drive                 decode NAND; no spare buffer (Plan     ``hawkmoth_ec_eco1``
-     strength 1 drove long wires, and the flow             14.1, 14.3).                           (run 015)
-     read the path 0.566 ns better than
+     strength 1 drove long wires, and the flow             14.1, 14.3).                           (run 015); it failed on
+     read the path 0.566 ns better than                                                           run 014's recipe
      sign-off did.
 ==== ============================================ ======== ====================================== ==========================
 

@@ -283,9 +283,9 @@ those of the base.
 
 The following table gives each outline's power on the bench's workload at
 the typical corner, with its parasitics, and its static drop, both from
-sign-off run 015. Revision 2's metal fix leaves each outline's
-figures as they are, within 0.01 mW. Each supply is fed over its TopMetal1 pins, where the
-chip's TopMetal2 straps reach them, so the drop is the block's own, which
+sign-off run 015. Revision 2's metal fix leaves each outline's figures
+as they are, within 0.01 mW. Each supply is fed over its TopMetal1 pins,
+where the chip's TopMetal2 straps reach them, so the drop is the block's own, which
 stays within its share of 0.1% per rail (section 3).
 
 ========================== ================== ======================

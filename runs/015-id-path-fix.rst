@@ -125,7 +125,10 @@ change no cell. Coverage is 98.0% of lines and 96.1% of branches on every
 level; 16 of 30,590 compare points of the RTL check rested on random
 cycles. Size is sign-off's count without buffers and ties, against
 46,500. The pending rows ``hawkmoth_ec_narrow_eco1:slack`` and
-``single_signoff_run`` are removed.
+``single_signoff_run`` are removed. After the run, commit 2c8ba9c dropped
+an argument of ``nearest_group`` that only the discarded trial used; both
+fixes rebuilt with it give run 015's DEF, apart from its date, and
+netlist, byte for byte.
 
 CI
 --
