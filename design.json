@@ -73,7 +73,8 @@
       "+test=errors",
       "+test=regs",
       "+test=limits",
-      "+test=snapshot"
+      "+test=snapshot",
+      "+test=capture"
     ]
   },
   "spec": "doc/interface.rst",

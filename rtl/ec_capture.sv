@@ -37,8 +37,12 @@ module ec_capture (
 
     // The four samples before the first one written after arming are
     // written back behind it. A field whose paired sample arrived just
-    // before the estimator re-armed then still finds it in memory.
-    logic [15:0] history [HISTORY];
+    // before the estimator re-armed then still finds it in memory. Every
+    // accepted sample enters the history, in order; the write-back reads a
+    // copy taken when it starts, so samples that arrive while it runs, or
+    // when an abort cuts it, still enter the history for the next wait.
+    logic [15:0] history  [HISTORY];
+    logic [15:0] backfill [HISTORY];
     logic        armed;
     logic        backfill_pending;
     logic        backfill_due;
@@ -54,7 +58,8 @@ module ec_capture (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int k = 0; k < HISTORY; k++) begin
-                history[k] <= 16'd0;
+                history[k]  <= 16'd0;
+                backfill[k] <= 16'd0;
             end
             armed             <= 1'b0;
             backfill_pending  <= 1'b0;
@@ -75,13 +80,15 @@ module ec_capture (
                 backfill_pending  <= 1'b0;
                 backfill_count    <= 3'(HISTORY);
                 backfill_position <= smp_index - 12'(HISTORY);
+                for (int k = 0; k < HISTORY; k++) begin
+                    backfill[k] <= history[k];
+                end
             end else if (backfill_write) begin
                 backfill_count    <= backfill_count - 3'd1;
                 backfill_position <= backfill_position + 12'd1;
             end
 
-            // Hold the history while it is written back
-            if (smp_valid && !(sample_write && backfill_due) && backfill_count == 3'd0) begin
+            if (smp_valid) begin
                 history[0] <= {smp_q8, smp_i8};
                 for (int k = 1; k < HISTORY; k++) begin
                     history[k] <= history[k-1];
@@ -117,7 +124,7 @@ module ec_capture (
         write_sample   = {smp_q8, smp_i8};
         if (!sample_write) begin
             write_position = backfill_position;
-            write_sample   = history[backfill_entry];
+            write_sample   = backfill[backfill_entry];
         end
 
         access_bank      = write_position[11:10];
