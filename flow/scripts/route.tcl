@@ -34,6 +34,18 @@ proc timing_summary {stage} {
     return $lines
 }
 
+# The x spans of the boxes {x0 x1 y0 y1} that overlap the row at y
+proc spans_in_row {boxes y height} {
+    set spans {}
+    foreach box $boxes {
+        lassign $box x0 x1 y0 y1
+        if {$y1 > $y && $y0 < $y + $height} {
+            lappend spans [list $x0 $x1]
+        }
+    }
+    return $spans
+}
+
 # The ten worst setup paths of clk at the slow corner: endpoint, slack, the
 # path's box widened by 20 um, and the boxes of its cells, in database units
 proc critical_windows {} {
@@ -136,6 +148,108 @@ global_route -start_incremental
 repair_design
 repair_timing {*}$repair_timing_options
 detailed_placement
+
+# The kit's decap cells are four and seven sites wide, so a gap between
+# two cells of 1 to 3, 5, 6, 9, 10, 13 or 17 sites keeps some sites free,
+# and in the second outline such remainders held more free area than the
+# decap lacked. Where the outline is short of decap, each movable cell is
+# moved west by its gap's remainder, at most three sites, so that every gap
+# between cells of a row can be filled. A cell stays where the move would
+# take it into a blockage, out of its row or across the edge of a region.
+proc decap_fill_sites {sites} {
+    set best 0
+    for {set wide 0} {7 * $wide <= $sites} {incr wide} {
+        set fill [expr {7 * $wide + 4 * (($sites - 7 * $wide) / 4)}]
+        set best [expr {max($best, $fill)}]
+    }
+    return $best
+}
+
+if {[info exists decap_gap_align] && $decap_gap_align} {
+    set row_cells [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    }
+    set row_spans [dict create]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+        set site_width [[$row getSite] getWidth]
+    }
+    set blockage_boxes {}
+    foreach blockage [$block getBlockages] {
+        if {[$blockage isSoft]} continue
+        set box [$blockage getBBox]
+        lappend blockage_boxes [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+    }
+    set region_boxes {}
+    foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+            lappend region_boxes [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+        }
+    }
+
+    set moved 0
+    set sites_closed 0
+    dict for {y cells} $row_cells {
+        set row_height [[[lindex [lindex $cells 0] 2] getMaster] getHeight]
+        set blocks [spans_in_row $blockage_boxes $y $row_height]
+        set regions [spans_in_row $region_boxes $y $row_height]
+        set spans [expr {[dict exists $row_spans $y] ? [dict get $row_spans $y] : {}}]
+
+        set previous_x1 {}
+        foreach cell [lsort -integer -index 0 $cells] {
+            lassign $cell x0 x1 inst
+            set shift 0
+            if {$previous_x1 ne "" && $x0 > $previous_x1 && [$inst getPlacementStatus] eq "PLACED"} {
+                set gap_sites [expr {($x0 - $previous_x1) / $site_width}]
+                set shift [expr {($gap_sites - [decap_fill_sites $gap_sites]) * $site_width}]
+            }
+            if {$shift > 0} {
+                set new_x0 [expr {$x0 - $shift}]
+                set new_x1 [expr {$x1 - $shift}]
+                foreach span $blocks {
+                    lassign $span bx0 bx1
+                    if {$bx0 < $new_x1 && $bx1 > $new_x0} {
+                        set shift 0
+                    }
+                }
+                foreach span $regions {
+                    lassign $span bx0 bx1
+                    set was_inside [expr {$bx0 <= $x0 && $x1 <= $bx1}]
+                    set was_outside [expr {$x1 <= $bx0 || $x0 >= $bx1}]
+                    set is_inside [expr {$bx0 <= $new_x0 && $new_x1 <= $bx1}]
+                    set is_outside [expr {$new_x1 <= $bx0 || $new_x0 >= $bx1}]
+                    if {$was_inside != $is_inside || $was_outside != $is_outside} {
+                        set shift 0
+                    }
+                }
+                set in_row 0
+                foreach span $spans {
+                    lassign $span sx0 sx1
+                    if {$sx0 <= $new_x0 && $new_x1 <= $sx1} {
+                        set in_row 1
+                    }
+                }
+                if {!$in_row} {
+                    set shift 0
+                }
+            }
+            if {$shift > 0} {
+                lassign [$inst getLocation] location_x location_y
+                $inst setLocation [expr {$location_x - $shift}] $location_y
+                incr moved
+                incr sites_closed [expr {$shift / $site_width}]
+            }
+            set previous_x1 [expr {$x1 - $shift}]
+        }
+    }
+    check_placement -verbose -report_file_name $build_dir/gap_check.rpt
+    puts "route: $moved cells moved west to close $sites_closed sites of gaps too narrow for decap"
+}
+
 global_route -end_incremental -congestion_report_file $build_dir/congestion_repair.rpt
 
 # The incremental route can leave an edge over capacity beside the repaired
@@ -191,6 +305,102 @@ foreach window $windows {
 }
 analyze_power_grid -net VDD -corner slow
 insert_decap -target_cap $decap_target_pf -cells $decap_cells
+
+# The inserted cells do not fill each gap as tightly as its width allows.
+# Where the gaps were closed above, the decap of each gap between two other
+# cells is placed again, as many seven-site cells as leave the most
+# capacitance with four-site cells in the rest, up to the target. Gaps
+# that touch a blockage, a keep-out or a region keep the inserted cells.
+if {[info exists decap_gap_align] && $decap_gap_align} {
+    set decap_pf 0.0
+    set row_cells [dict create]
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[dict exists $decap_cells $master]} {
+            set decap_pf [expr {$decap_pf + [dict get $decap_cells $master]}]
+        }
+        if {[[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    }
+    set obstruction_boxes $region_boxes
+    foreach blockage [$block getBlockages] {
+        if {[$blockage isSoft]} continue
+        set box [$blockage getBBox]
+        lappend obstruction_boxes [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+    }
+    set row_orients [dict create]
+    foreach row [$block getRows] {
+        dict set row_orients [[$row getBBox] yMin] [$row getOrient]
+    }
+    set decap_wide   [[ord::get_db] findMaster sg13g2_decap_8]
+    set decap_narrow [[ord::get_db] findMaster sg13g2_decap_4]
+    set wide_pf      [dict get $decap_cells sg13g2_decap_8]
+    set narrow_pf    [dict get $decap_cells sg13g2_decap_4]
+    set wide_sites   [expr {[$decap_wide getWidth] / $site_width}]
+    set narrow_sites [expr {[$decap_narrow getWidth] / $site_width}]
+    set start_pf $decap_pf
+    set placed 0
+
+    dict for {y cells} $row_cells {
+        set row_height [[[lindex [lindex $cells 0] 2] getMaster] getHeight]
+        set obstructions [spans_in_row $obstruction_boxes $y $row_height]
+        set gap_decaps {}
+        set gap_x0 {}
+        foreach cell [lsort -integer -index 0 $cells] {
+            lassign $cell x0 x1 inst
+            set master [[$inst getMaster] getName]
+            if {[dict exists $decap_cells $master]} {
+                lappend gap_decaps $inst
+                continue
+            }
+            set clear [expr {$gap_x0 ne "" && $x0 > $gap_x0}]
+            foreach span $obstructions {
+                lassign $span ox0 ox1
+                if {$clear && $ox0 < $x0 && $ox1 > $gap_x0} {
+                    set clear 0
+                }
+            }
+            if {$clear} {
+                set gap_pf 0.0
+                foreach decap $gap_decaps {
+                    set gap_pf [expr {$gap_pf + [dict get $decap_cells [[$decap getMaster] getName]]}]
+                    odb::dbInst_destroy $decap
+                }
+                set decap_pf [expr {$decap_pf - $gap_pf}]
+                set sites [expr {($x0 - $gap_x0) / $site_width}]
+                set best_pf 0.0
+                set best_wide 0
+                for {set wide 0} {$wide * $wide_sites <= $sites} {incr wide} {
+                    set fill_pf [expr {$wide * $wide_pf + (($sites - $wide * $wide_sites) / $narrow_sites) * $narrow_pf}]
+                    if {$fill_pf > $best_pf} {
+                        set best_pf $fill_pf
+                        set best_wide $wide
+                    }
+                }
+                set counts [list $decap_wide $best_wide $decap_narrow \
+                    [expr {($sites - $best_wide * $wide_sites) / $narrow_sites}]]
+                set x $gap_x0
+                foreach {master count} $counts {
+                    set pf [dict get $decap_cells [$master getName]]
+                    for {set k 0} {$k < $count && $decap_pf + $pf <= $decap_target_pf} {incr k} {
+                        set decap [odb::dbInst_create $block $master DECAP_GAP_$placed]
+                        $decap setOrient [dict get $row_orients $y]
+                        $decap setLocation $x $y
+                        $decap setPlacementStatus PLACED
+                        set x [expr {$x + [$master getWidth]}]
+                        set decap_pf [expr {$decap_pf + $pf}]
+                        incr placed
+                    }
+                }
+            }
+            set gap_decaps {}
+            set gap_x0 $x1
+        }
+    }
+    puts [format "route: decap placed again in the closed gaps, %.0f pF before and %.0f pF after" $start_pf $decap_pf]
+}
+
 foreach keepout $keepouts {
     odb::dbBlockage_destroy $keepout
 }

@@ -31,6 +31,12 @@ set macro_west_start  [expr {$macro_west_start - $west_cut}]
 
 set utilization_target 55.5
 
+# Wires between the tap master and the logic south of the north row turn
+# round the symbol delay line's north-west corner. With cells packed up to
+# its halo, the first global route of the capture mend's netlist left one
+# edge one track over there
+set delay_line_north_corner 40.0
+
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
@@ -47,3 +53,11 @@ foreach {layer x_offset y_offset pitch} $top_tracks {
     lappend chip_tracks $layer [chip_offset $x_offset $pitch] $y_offset $pitch
 }
 set top_tracks $chip_tracks
+
+# ----------------------------------------------------------------------------
+# Decoupling
+# ----------------------------------------------------------------------------
+
+# Every free row is filled and still holds less than the decap target, so
+# gaps between cells are closed to whole decap widths after repair
+set decap_gap_align 1
