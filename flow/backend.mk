@@ -234,9 +234,9 @@ endif
 # The delivered levels' synthesized netlists, byte for byte as the synthesis
 # of the mended RTL built them (sha256sum); the narrow outlines read the base's
 RELEASED_NETLISTS := \
-    0aa43119ce5da46ee6837a8fbbea61561bdb0e4005333faf308c5324ac67f9b0 build/$(BASE)/synth/$(DESIGN).v \
-    25e27ce2c0805a2bc2c471b6ddea3e5691e6191451087e6663fca580806208db build/eco1/synth/$(DESIGN).v \
-    1109d0f3332d00efd9cb891a71f326c789d4fd92b97075f91f67567fe29d3a37 build/lp/synth/$(DESIGN).v
+    16f003f7816b8ebbe9a5c38245eb544b9a6cc204a13e1efd28775c83e1377b2e build/$(BASE)/synth/$(DESIGN).v \
+    f6af3d44ff8eb884eb2d28088d3211325f8b4a3d46e2dab1ff885d3c336890bb build/eco1/synth/$(DESIGN).v \
+    5755feeb72dfc19bd40309cbabd4dcb85ad9fe9194516538aae89ef3e2acdd24 build/lp/synth/$(DESIGN).v
 
 released-netlists:
 	$(MAKE) --no-print-directory synth eco-synth lp-synth

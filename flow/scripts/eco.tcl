@@ -347,7 +347,7 @@ proc path_length {group kind inputs load} {
 
 # The gates whose inputs the fix rewires, and their paths on release 1.1's
 # extracted wires; eco_finish.tcl reports the same gates after the fix
-set eco_gates {_58488_/Y _30478_/Y _30580_/X}
+set eco_gates {_58708_/Y _30268_/Y _30351_/Y}
 source [file join [file dirname [info script]] eco_timing.tcl]
 report_gate_timing $eco_gates $build_dir/timing_before.rpt
 
@@ -407,90 +407,154 @@ proc join_pin {name net} {
 # the lighter-loaded inverter of each clamp comes first. The multiplexer
 # drives a long wire faster, so the NOR is taken only in another group
 # whose wire from the clamps to the enable is shorter
-set clamp_i_pin [low_wired_pin [inverters_of _51277_/X]]
-set clamp_q_pin [low_wired_pin [inverters_of _35406_/X]]
+set clamp_i_pin [low_wired_pin [concat _50240_/Y [inverters_of _50241_/Y]]]
+set clamp_q_pin [low_wired_pin [inverters_of _50328_/X]]
 set enable_pin  {u_canceller.u_lms.adapt$_DFFE_PP0P_/D}
 set no_clamp_i  [pin_net $clamp_i_pin]
 set no_clamp_q  [pin_net $clamp_q_pin]
 set enable      [pin_net $enable_pin]
-if {![low_wired $enable]} {
-    stop_flow "eco: the adapt enable's D is wired above Metal3"
-}
 set no_step     [low_wired_copy {u_canceller.u_rx_in.sample_step$_DFF_PP0_/Q} 1]
 
-# The groups go by the clamp's path alone, since the step is early
+# The groups go by the clamp's path alone, since the step is early. A
+# third form needs no gate on the tie lows, whose pins the wiring of
+# release 1.1 can cover. The enable's D comes from an OR-AND-invert gate
+# whose AND side holds the old value off a sample step, so on a step the
+# new value is low when either input of its OR side is high. The clamp is
+# ORed into one of those inputs: a NAND of the inverted clamps gives either
+# clamp, the AND-OR-invert gate with two inputs on it and the third on the
+# old input gives the NOR of the two, and the group's inverter, or its XOR
+# with the other input moved to the tie high, gives the OR.
 set clamp_pins [list $clamp_i_pin $clamp_q_pin]
-set nor_group  [nearest_group {aoi21 nand2 nor2} [concat $clamp_pins [list $enable_pin]] 0]
-set mux_group  [nearest_group {aoi21 mux2} [concat $clamp_pins [list $enable_pin]] 0]
-set nor_length [expr {$nor_group eq "" ? 1e18 : [path_length $nor_group nor2 $clamp_pins $enable_pin]}]
-set mux_length [expr {$mux_group eq "" ? 1e18 : [path_length $mux_group mux2 $clamp_pins $enable_pin]}]
-if {$nor_group eq "" && $mux_group eq ""} {
+set enable_gate [[net_driver $enable] getInst]
+set high_group  ""
+if {[string match sg13g2_o21ai_* [[$enable_gate getMaster] getName]]} {
+    set term_pin   [low_wired_pin [list [$enable_gate getName]/A2 [$enable_gate getName]/A1]]
+    set high_length 1e18
+    foreach kind {inv xor2} {
+        set candidate [nearest_group [list nand2 aoi21 $kind] [concat $clamp_pins [list $term_pin]] 0]
+        if {$candidate eq ""} continue
+        set length [path_length $candidate aoi21 $clamp_pins $term_pin]
+        if {$length < $high_length} {
+            set high_group  $candidate
+            set high_length $length
+            set inverter    $kind
+        }
+    }
+}
+# The other forms rewire the enable's D, whose old wiring must then lie on
+# Metal1 to Metal3
+set nor_group  ""
+set mux_group  ""
+if {[low_wired $enable]} {
+    set nor_group [nearest_group {aoi21 nand2 nor2} [concat $clamp_pins [list $enable_pin]] 0]
+    set mux_group [nearest_group {aoi21 mux2} [concat $clamp_pins [list $enable_pin]] 0]
+}
+set nor_length  [expr {$nor_group eq "" ? 1e18 : [path_length $nor_group nor2 $clamp_pins $enable_pin]}]
+set mux_length  [expr {$mux_group eq "" ? 1e18 : [path_length $mux_group mux2 $clamp_pins $enable_pin]}]
+if {$high_group eq ""} {
+    set high_length 1e18
+}
+if {$nor_group eq "" && $mux_group eq "" && $high_group eq ""} {
     stop_flow "eco: no free spare group holds the clamp's gates"
 }
 
-set clamp_step [new_net eco_clamp_step]
-set adapt_next [new_net eco_adapt_next]
-if {$nor_group ne $mux_group && $nor_length < $mux_length} {
-    set group $nor_group
-    set enable_low [new_net eco_adapt_low]
-    join_pin ${group}_nand2/A $enable
-    join_pin ${group}_nand2/B $enable
-    join_pin ${group}_nand2/Y $enable_low
-    join_pin ${group}_nor2/A  $clamp_step
-    join_pin ${group}_nor2/B  $enable_low
-    join_pin ${group}_nor2/Y  $adapt_next
+if {$high_length < $nor_length && $high_length < $mux_length} {
+    set group $high_group
+    set clamp_any    [new_net eco_clamp_any]
+    set term_low     [new_net eco_adapt_term_low]
+    set term_clamped [new_net eco_adapt_term]
+    join_pin ${group}_nand2/A  $no_clamp_i
+    join_pin ${group}_nand2/B  $no_clamp_q
+    join_pin ${group}_nand2/Y  $clamp_any
+    join_pin ${group}_aoi21/A1 $clamp_any
+    join_pin ${group}_aoi21/A2 $clamp_any
+    join_pin ${group}_aoi21/B1 [pin_net $term_pin]
+    join_pin ${group}_aoi21/Y  $term_low
+    if {$inverter eq "inv"} {
+        join_pin ${group}_inv/A    $term_low
+        join_pin ${group}_inv/Y    $term_clamped
+    } else {
+        join_pin ${group}_xor2/A   $term_low
+        join_pin ${group}_xor2/B   [pin_net ${group}_tie_hi/L_HI]
+        join_pin ${group}_xor2/X   $term_clamped
+    }
+    join_pin $term_pin         $term_clamped
 } else {
-    set group $mux_group
-    set tie_low [pin_net ${group}_tie_lo0/L_LO]
-    join_pin ${group}_mux2/S  $clamp_step
-    join_pin ${group}_mux2/A0 $enable
-    join_pin ${group}_mux2/A1 $tie_low
-    join_pin ${group}_mux2/X  $adapt_next
+    set clamp_step [new_net eco_clamp_step]
+    set adapt_next [new_net eco_adapt_next]
+    if {$nor_group ne $mux_group && $nor_length < $mux_length} {
+        set group $nor_group
+        set enable_low [new_net eco_adapt_low]
+        join_pin ${group}_nand2/A $enable
+        join_pin ${group}_nand2/B $enable
+        join_pin ${group}_nand2/Y $enable_low
+        join_pin ${group}_nor2/A  $clamp_step
+        join_pin ${group}_nor2/B  $enable_low
+        join_pin ${group}_nor2/Y  $adapt_next
+    } else {
+        set group $mux_group
+        set tie_low [pin_net ${group}_tie_lo0/L_LO]
+        join_pin ${group}_mux2/S  $clamp_step
+        join_pin ${group}_mux2/A0 $enable
+        join_pin ${group}_mux2/A1 $tie_low
+        join_pin ${group}_mux2/X  $adapt_next
+    }
+    join_pin ${group}_aoi21/A1 $no_clamp_i
+    join_pin ${group}_aoi21/A2 $no_clamp_q
+    join_pin ${group}_aoi21/B1 $no_step
+    join_pin ${group}_aoi21/Y  $clamp_step
+    join_pin $enable_pin       $adapt_next
 }
-join_pin ${group}_aoi21/A1 $no_clamp_i
-join_pin ${group}_aoi21/A2 $no_clamp_q
-join_pin ${group}_aoi21/B1 $no_step
-join_pin ${group}_aoi21/Y  $clamp_step
-join_pin $enable_pin       $adapt_next
-puts [format "eco: clamp path %.0f um through a NOR, %.0f um through a multiplexer" \
-    [expr {$nor_length / double($dbu)}] [expr {$mux_length / double($dbu)}]]
+puts [format "eco: clamp path %.0f um through a NOR, %.0f um through a multiplexer, %.0f um on the tie high" \
+    [expr {$nor_length / double($dbu)}] [expr {$mux_length / double($dbu)}] [expr {$high_length / double($dbu)}]]
 set clamp_group $group
 
-# ID revision bits. Not address 0 is taken from a copy of the address
-# decoder's output (the AND gate _30476_) that is wired on Metal1 to Metal3,
-# inverted, or through a spare that serves as an inverter. Where every
-# copy is wired higher, a NAND decodes address 0 again from the AND gate's
-# two terms (address bits 0 to 3, and bits 4 to 7). Bit 0's term of the
-# read data, low on address 0, is held high there by a NAND of its inverse
-# and not address 0. Bit 1's read data is set when an AND gate of the
-# inverted register terms is low, so one of its inputs takes its old term
-# through a multiplexer only off address 0, and the tie low on address 0
+# ID revision bits. The decode of address 0 (the inverter _30267_) drives
+# one input of bit 0's NOR of read terms, so bit 0 reads 1 there. Bit 1's
+# read data is set when its NOR of read terms is low. A multiplexer on the
+# decode, or on its inverse where the decode is wired higher, passes one of
+# bit 1's terms off address 0 and a tie high on address 0. Bit 0's NOR
+# input takes a tie low where the decode may be rewired; otherwise a second
+# multiplexer passes the NOR's output off address 0 and a tie high on
+# address 0.
+set address_0     [pin_net _30267_/Y]
+set not_address_0 [pin_net _30267_/A]
 set bit_0_pin {}
 foreach pin {A B C D} {
-    if {[pin_net _30488_/$pin] eq [pin_net _30478_/Y]} { set bit_0_pin _30488_/$pin }
+    if {[pin_net _30268_/$pin] eq $address_0} { set bit_0_pin _30268_/$pin }
 }
 if {$bit_0_pin eq {}} {
-    stop_flow "eco: _30478_ no longer drives _30488_"
+    stop_flow "eco: the decode of address 0 no longer reaches _30268_"
 }
-set bit_0     [pin_net $bit_0_pin]
-set read_pin  [low_wired_pin {_30580_/A _30580_/B _30580_/C}]
+set read_pin  [low_wired_pin {_30351_/A _30351_/B _30351_/C}]
 set read_term [pin_net $read_pin]
-if {![low_wired $bit_0]} {
-    stop_flow "eco: net [$bit_0 getName] of the ID change is wired above Metal3"
+if {[low_wired $address_0]} {
+    set select     $address_0
+    set select_pin _30267_/Y
+} elseif {[low_wired $not_address_0]} {
+    set select     $not_address_0
+    set select_pin _30267_/A
+} else {
+    stop_flow "eco: the decode of address 0 and its inverse are wired above Metal3"
 }
 
-set not_address_0 [low_wired_copy _30476_/X 1 0]
-set decode_a      NULL
-if {$not_address_0 eq "NULL"} {
-    set decode_a [low_wired_copy _30476_/X 0 0]
-    set decode_b $decode_a
+# A multiplexer that gives a net off address 0 and a tie high on address 0
+proc address_0_high {net load_pin name} {
+    set group [nearest_group {mux2} [list $load_pin $::select_pin]]
+    set high  [pin_net ${group}_tie_hi/L_HI]
+    set out   [new_net $name]
+    join_pin ${group}_mux2/S $::select
+    if {$::select eq $::address_0} {
+        join_pin ${group}_mux2/A0 $net
+        join_pin ${group}_mux2/A1 $high
+    } else {
+        join_pin ${group}_mux2/A0 $high
+        join_pin ${group}_mux2/A1 $net
+    }
+    join_pin ${group}_mux2/X $out
+    join_pin $load_pin       $out
+    return $group
 }
-if {$not_address_0 eq "NULL" && $decode_a eq "NULL"} {
-    set decode_a [low_wired_copy _30476_/A 0]
-    set decode_b [low_wired_copy _30476_/B 0]
-}
-set id_kinds [expr {$decode_a eq "NULL" ? {inv aoi21 mux2} : {nand2 inv aoi21 mux2}}]
-set group    [nearest_group $id_kinds [list _30476_/A _30476_/B $bit_0_pin $read_pin]]
 
 proc beyond_reach {iterm pin} {
     lassign [pin_place $iterm] x0 y0
@@ -498,142 +562,32 @@ proc beyond_reach {iterm pin} {
     return [expr {abs($x1 - $x0) + abs($y1 - $y0) > $::spare_reach * $::dbu}]
 }
 
-proc spare_pin {group kind pin} {
-    return [[[ord::get_db_block] findInst ${group}_$kind] findITerm $pin]
-}
-
-# The gates of a group that serve as an inverter: its inverter, its NAND
-# or AND-OR-invert gate with every input on the net, or its XOR gate with
-# one input on the net and the other left on the group's tie high
-proc inverter_kinds {group} {
-    set block [ord::get_db_block]
-    set kinds {inv nand2 aoi21}
-    set xor [$block findInst ${group}_xor2]
-    if {$xor ne "NULL"} {
-        set tie [net_driver [[$xor findITerm B] getNet]]
-        if {$tie ne "NULL" && [[$tie getMTerm] getName] eq "L_HI"} { lappend kinds xor2 }
+set mux_group [address_0_high $read_term $read_pin eco_id_bit_1]
+set id_group  [list $mux_group]
+if {$select eq $address_0} {
+    # The multiplexer's group gives bit 0 its tie where the tie stands
+    # within the spare reach, and otherwise the nearest group with a free
+    # inverter, whose input hangs on that tie
+    set tie_group $mux_group
+    if {[beyond_reach [[$block findInst ${mux_group}_tie_lo0] findITerm L_LO] $bit_0_pin]} {
+        set tie_group [nearest_group {inv} [list $bit_0_pin]]
     }
-    return $kinds
-}
-
-# A new net that carries the inverse of a net, from the free gate that
-# serves as an inverter and stands nearest the pins given
-set inverter_groups {}
-proc place_inverter {net name pins} {
-    set block [ord::get_db_block]
-    set best ""
-    set best_distance 1e18
-    foreach kind {inv nand2 aoi21 xor2} {
-        set group [nearest_group [list $kind] $pins 0]
-        # The nearest group may lack an XOR on its tie high; take the
-        # nearest that has one
-        while {$group ne "" && $kind ni [inverter_kinds $group]} {
-            dict set ::spares_used ${group}_$kind skipped
-            set group [nearest_group [list $kind] $pins 0]
-        }
-        dict for {name_used use} $::spares_used {
-            if {$use eq "skipped"} { dict unset ::spares_used $name_used }
-        }
-        if {$group eq ""} continue
-        lassign [pin_place [lindex [[$block findInst ${group}_$kind] getITerms] 0]] x0 y0
-        set distance 0
-        foreach pin $pins {
-            lassign [pin_place [find_pin $pin]] x1 y1
-            set distance [expr {$distance + abs($x1 - $x0) + abs($y1 - $y0)}]
-        }
-        if {$distance < $best_distance} {
-            set best [list $group $kind]
-            set best_distance $distance
-        }
-    }
-    if {$best eq ""} {
-        stop_flow "eco: no free spare gate inverts [$net getName]"
-    }
-    lassign $best group kind
-    set inverse [new_net $name]
-    switch $kind {
-        inv   { set inputs {A} ;          set output Y }
-        nand2 { set inputs {A B} ;        set output Y }
-        aoi21 { set inputs {A1 A2 B1} ;   set output Y }
-        xor2  { set inputs {A} ;          set output X }
-    }
-    foreach input $inputs {
-        join_pin ${group}_$kind/$input $net
-    }
-    join_pin ${group}_$kind/$output $inverse
-    lappend ::inverter_groups $group
-    return $inverse
-}
-
-set id_bit_0  [new_net eco_id_bit_0]
-set id_bit_1  [new_net eco_id_bit_1]
-if {![beyond_reach [spare_pin $group aoi21 Y] $bit_0_pin] && ![beyond_reach [spare_pin $group mux2 X] $read_pin]} {
-    # One group. Its AND-OR-invert gate, with a tie low, is bit 0's NAND.
-    set bit_0_low [new_net eco_id_bit_0_low]
-    if {$decode_a ne "NULL"} {
-        set not_address_0 [new_net eco_not_address_0]
-        join_pin ${group}_nand2/A $decode_a
-        join_pin ${group}_nand2/B $decode_b
-        join_pin ${group}_nand2/Y $not_address_0
-    }
-    set tie_low [pin_net ${group}_tie_lo0/L_LO]
-    join_pin ${group}_inv/A    $bit_0
-    join_pin ${group}_inv/Y    $bit_0_low
-    join_pin ${group}_aoi21/A1 $bit_0_low
-    join_pin ${group}_aoi21/A2 $not_address_0
-    join_pin ${group}_aoi21/B1 $tie_low
-    join_pin ${group}_aoi21/Y  $id_bit_0
-    join_pin ${group}_mux2/S   $not_address_0
-    join_pin ${group}_mux2/A0  $tie_low
-    join_pin ${group}_mux2/A1  $read_term
-    join_pin ${group}_mux2/X   $id_bit_1
-    set id_group $group
+    join_pin $bit_0_pin [pin_net ${tie_group}_tie_lo0/L_LO]
+    lappend id_group $tie_group
 } else {
-    # Where the nearest whole group lies beyond the spare reach of the read
-    # logic, its gates would drive long wires, so each gate comes from the
-    # free group nearest its own pins: a NAND of the inverted old term and
-    # not address 0 for bit 0, a multiplexer for bit 1, and the NAND of the
-    # decode beside them. The bits 4 to 7 term, which a decoder gate of
-    # drive strength 1 drives from afar, is inverted beside that gate by a
-    # spare that serves as an inverter, and inverted back beside the NAND,
-    # so that a spare gate drives the long wire and the decoder gate only a
-    # short one.
-    set bit_0_group [nearest_group {nand2} [list $bit_0_pin]]
-    join_pin ${bit_0_group}_nand2/Y $id_bit_0
-    set bit_0_low [place_inverter $bit_0 eco_id_bit_0_low [list ${bit_0_group}_nand2/A]]
-    join_pin ${bit_0_group}_nand2/A $bit_0_low
-    set mux_group   [nearest_group {mux2} [list $read_pin]]
-    join_pin ${mux_group}_mux2/A0   [pin_net ${mux_group}_tie_lo0/L_LO]
-    join_pin ${mux_group}_mux2/A1   $read_term
-    join_pin ${mux_group}_mux2/X    $id_bit_1
-    set id_group [list $bit_0_group $mux_group]
-    if {$decode_a ne "NULL"} {
-        if {$decode_a eq $decode_b} {
-            set not_address_0 [place_inverter $decode_a eco_not_address_0 [list ${bit_0_group}_nand2/B ${mux_group}_mux2/S]]
-        } else {
-            set decode_low [low_wired_copy _30476_/B 1 0]
-            if {$decode_low eq "NULL"} {
-                set driver [net_driver $decode_b]
-                set decode_low [place_inverter $decode_b eco_decode_b_low \
-                    [list [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
-            }
-            set driver [net_driver $decode_low]
-            set decode_group [nearest_group {nand2} [list ${bit_0_group}_nand2/B ${mux_group}_mux2/S \
-                [[$driver getInst] getName]/[[$driver getMTerm] getName] _30476_/X]]
-            join_pin ${decode_group}_nand2/A $decode_a
-            set decode_high [place_inverter $decode_low eco_decode_b [list ${decode_group}_nand2/B]]
-            set not_address_0 [new_net eco_not_address_0]
-            join_pin ${decode_group}_nand2/B $decode_high
-            join_pin ${decode_group}_nand2/Y $not_address_0
-            lappend id_group $decode_group
+    set bit_0 [pin_net _30268_/Y]
+    if {![low_wired $bit_0]} {
+        stop_flow "eco: net [$bit_0 getName] of the ID change is wired above Metal3"
+    }
+    set bit_0_load {}
+    foreach iterm [$bit_0 getITerms] {
+        if {[$iterm isInputSignal]} {
+            set bit_0_load [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
         }
     }
-    join_pin ${bit_0_group}_nand2/B $not_address_0
-    join_pin ${mux_group}_mux2/S    $not_address_0
-    set id_group [lsort -unique [concat $id_group $::inverter_groups]]
+    lappend id_group [address_0_high $bit_0 $bit_0_load eco_id_bit_0]
 }
-join_pin $bit_0_pin $id_bit_0
-join_pin $read_pin  $id_bit_1
+set id_group [lsort -unique $id_group]
 
 foreach name [dict keys $changed_nets] {
     [$block findNet $name] setDoNotTouch 0

@@ -200,7 +200,7 @@ foreach name $used_gates {
 lappend summary [format "final: new paths worst setup %.3f ns at slow, hold %.3f ns at fast" $worst_setup $worst_hold]
 
 source [file join [file dirname [info script]] eco_timing.tcl]
-report_gate_timing {_58488_/Y _30478_/Y _30580_/X} $build_dir/timing_after.rpt
+report_gate_timing {_58708_/Y _30268_/Y _30351_/Y} $build_dir/timing_after.rpt
 
 set report [open $build_dir/summary.rpt w]
 foreach line $summary {
