@@ -420,19 +420,21 @@ set no_step     [low_wired_copy {u_canceller.u_rx_in.sample_step$_DFF_PP0_/Q} 1]
 # release 1.1 can cover. The enable's D comes from an OR-AND-invert gate
 # whose AND side holds the old value off a sample step, so on a step the
 # new value is low when either input of its OR side is high. The clamp is
-# ORed into one of those inputs: a NAND of the inverted clamps gives either
-# clamp, the AND-OR-invert gate with two inputs on it and the third on the
-# old input gives the NOR of the two, and the group's inverter, or its XOR
-# with the other input moved to the tie high, gives the OR.
+# ORed into one of those inputs: a NAND of the inverted clamps beside the
+# clamps gives either clamp and drives the wire to the enable's gate, where
+# an AND-OR-invert gate with two inputs on it and the third on the old
+# input gives the NOR of the two, and the group's inverter, or its XOR with
+# the other input moved to the tie high, gives the OR.
 set clamp_pins [list $clamp_i_pin $clamp_q_pin]
 set enable_gate [[net_driver $enable] getInst]
 set high_group  ""
 if {[string match sg13g2_o21ai_* [[$enable_gate getMaster] getName]]} {
     set term_pin   [low_wired_pin [list [$enable_gate getName]/A2 [$enable_gate getName]/A1]]
+    set any_group [nearest_group {nand2} $clamp_pins 0]
     set high_length 1e18
     foreach kind {inv xor2} {
-        set candidate [nearest_group [list nand2 aoi21 $kind] [concat $clamp_pins [list $term_pin]] 0]
-        if {$candidate eq ""} continue
+        set candidate [nearest_group [list aoi21 $kind] [list $term_pin] 0]
+        if {$candidate eq "" || $any_group eq ""} continue
         set length [path_length $candidate aoi21 $clamp_pins $term_pin]
         if {$length < $high_length} {
             set high_group  $candidate
@@ -463,9 +465,9 @@ if {$high_length < $nor_length && $high_length < $mux_length} {
     set clamp_any    [new_net eco_clamp_any]
     set term_low     [new_net eco_adapt_term_low]
     set term_clamped [new_net eco_adapt_term]
-    join_pin ${group}_nand2/A  $no_clamp_i
-    join_pin ${group}_nand2/B  $no_clamp_q
-    join_pin ${group}_nand2/Y  $clamp_any
+    join_pin ${any_group}_nand2/A $no_clamp_i
+    join_pin ${any_group}_nand2/B $no_clamp_q
+    join_pin ${any_group}_nand2/Y $clamp_any
     join_pin ${group}_aoi21/A1 $clamp_any
     join_pin ${group}_aoi21/A2 $clamp_any
     join_pin ${group}_aoi21/B1 [pin_net $term_pin]
@@ -507,7 +509,7 @@ if {$high_length < $nor_length && $high_length < $mux_length} {
 }
 puts [format "eco: clamp path %.0f um through a NOR, %.0f um through a multiplexer, %.0f um on the tie high" \
     [expr {$nor_length / double($dbu)}] [expr {$mux_length / double($dbu)}] [expr {$high_length / double($dbu)}]]
-set clamp_group $group
+set clamp_group [lsort -unique [concat $group [expr {$group eq $high_group ? $any_group : ""}]]]
 
 # ID revision bits. The decode of address 0 (the inverter _30267_) drives
 # one input of bit 0's NOR of read terms, so bit 0 reads 1 there. Bit 1's
