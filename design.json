@@ -73,8 +73,7 @@
       "+test=errors",
       "+test=regs",
       "+test=limits",
-      "+test=snapshot",
-      "+test=capture"
+      "+test=snapshot"
     ]
   },
   "spec": "doc/interface.rst",
