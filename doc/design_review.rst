@@ -373,6 +373,15 @@ R54  The narrow outline's metal fix missed setup  serious  The decode term is in
      strength 1 drove long wires, and the flow             14.1, 14.3).                           (run 015); it failed on
      read the path 0.566 ns better than                                                           run 014's recipe
      sign-off did.
+R55  Capture's history of recent samples held     serious  The history shifts on every            Bench run ``regs`` opens
+     still for a wait's first sample and while             accepted sample, and the write-back    with the capture cases:
+     the write-back ran, so a wait that started            reads a copy taken when it starts      first waits of 1 to 4
+     within four samples of the previous wait's            (Interface 4.2; 64 registers).         samples, then ABORT,
+     first write wrote the earlier samples back                                                   START and one sample, and
+     one position late, over the newest one.                                                      ABORT swept over a wait's
+     Seen in a probe of the unit, then at the                                                     first sample; fails with 40
+     ports.                                                                                       errors on
+                                                                                                  ``capture_rearm_released``
 ==== ============================================ ======== ====================================== ==========================
 
 7 Coverage

@@ -322,10 +322,11 @@ The block has the following limitations.
 * The kit characterizes the SRAM fast Liberty at -55 C and the cells at
   -40 C, and the fast corner times the macros with that view as it is.
 * Only static drop is checked. Current density is not judged, and the dip
-  at a clock edge is an estimate. The narrow outline holds 3,427 pF of
-  decap, 2.1% under the plan's 3,500 pF, for an estimated dip of 86 mV
-  against the 84 mV that the plan allows. Revision 2 keeps it, because a
-  metal-only fix adds no cells.
+  at a clock edge is an estimate. The layouts of the capture mend hold the
+  plan's 3,500 pF of decap in both revision-1 outlines, and 3,485 pF in
+  the narrow low-power level (final stage of commit 9263f9a's layouts).
+  Revision 2 keeps its outline's decap, because a metal-only fix adds no
+  cells.
 * The GDS holds no metal or active fill: its rows end in the kit's filler
   and decap cells, and the layers above them only hold the block's own
   wires and grid. The chip's fill step must cover the block's area, after
@@ -386,6 +387,10 @@ SRAMs' share (mW)          3.57                   3.57
 Static drop, worst rail    0.045% (0.54 mV)       0.060% (0.72 mV)
 Decap                      3,500 pF               3,392 pF
 ========================== ====================== ==========================
+
+These figures are run 015's, on the RTL before the capture mend. The
+mend's layouts hold 3,500 pF and 3,485 pF of decap at the final stage and
+were not all signed off in one run (run 016).
 
 The figure rests on the activity of the bench's workload (test
 ``workload``): a received stream and its transmit symbols over two fields,

@@ -878,11 +878,22 @@ paths' boxes, widened by 20 um, before and after the step
 neither the utilization nor the netlist counts them.
 
 In the base the free rows take the full 3,500 pF. The second outline has
-0.3 mm2 less of them, and they take 3,426 pF, 2.1% short (run 009). In
-that run each outline draws 45.5 mW, 0.330 nC a cycle, the decap cells'
-leakage included. The estimated dip is then 0.330 nC / (3.50 + 0.41) nF =
-84.4 mV in the base, at the 84 mV allowed, and 0.330 nC / (3.43 + 0.41) nF
-= 86 mV in the second outline, 2 mV over it.
+0.3 mm2 less of them, and placed as the base is they took 3,426 pF, 2.1%
+short (run 009). In that run each outline draws 45.5 mW, 0.330 nC a
+cycle, the decap cells' leakage included. The estimated dip is then
+0.330 nC / (3.50 + 0.41) nF = 84.4 mV in the base, at the 84 mV allowed.
+
+The decap cells are 4 and 7 sites wide, so a gap between two cells of 1
+to 3, 5, 6, 9, 10, 13 or 17 sites keeps free sites that no decap cell
+fits. In the second outline's low-power layout of run 015, fill cells of
+1 and 2 sites alone held about 72,000 um2, more than the decap lacked. In
+the second outline the route stage therefore moves each movable cell west
+by its gap's remainder after repair, at most three sites (1.44 um), and
+never into a blockage or across a region's edge, and after the decap step
+it places the decap of each gap between two cells again, with as many
+7-site cells as give the most capacitance, up to the target. The second
+outline then takes the full 3,500 pF, and its low-power level 3,485 pF
+(commit 9263f9a's layouts).
 
 12 Timing budget
 ================
@@ -1025,59 +1036,55 @@ the last mends show which of its nets carry the terms that the fix needs.
 Layout repair resizes, merges and rebuffers some of them, so the ECO
 script takes the gates below by name and their nets by query:
 
-* The clamps of I and Q are OR gates (``_51277_`` and ``_35406_``) that
-  select the residual multiplexers of the saturation stage. The script
-  takes an inverter on each OR gate's output, the lighter-loaded first,
-  and a net that carries the inverted sample step, found through the
-  repeaters after the step register with their polarity, since repair's
-  inverter pairs leave a gate's name no guide to it. An AND-OR-invert
-  gate of the three gives the clamp on a sample step.
-* The adapt enable's register then takes 0, and its old D otherwise. A
-  multiplexer selects the old D or a tie low, or a NOR takes the clamp on
-  a step and the inverted old D, from a NAND with both inputs on that net.
-  The multiplexer drives a long wire faster, so the NOR is taken only in
-  another group whose wire from the clamps through the group to the
-  enable is shorter. The base outline takes the multiplexer, 306 um of
-  path, and the narrow outline the NOR, 299 um against 1,108 um for the
-  nearest group with a multiplexer.
-* Address 0 is decoded by an AND gate (``_30476_``) of two partial
-  decodes, address bits 0 to 3 and bits 4 to 7. Every copy of its output
-  is wired above Metal3 in both outlines, so a spare NAND decodes not
-  address 0 again from copies of the two terms. Bit 0 of the read data
-  takes its ``ID`` term in an AND-OR-invert gate (``_30478_``), whose
-  output, low on address 0, reaches the read register through
-  ``_30488_``. That pin takes a NAND of the output's inverse and not
-  address 0, which holds it high on address 0. Bit 1 of the read
-  data is set when an AND gate of the inverted register terms
-  (``_30580_``) is low, so one of its inputs takes its old term through a
-  multiplexer off address 0 and a tie low on it.
+* The inverted clamp of I is the output of a NOR gate (``_50240_``) of the
+  saturation stage, and also an inverter of the OR gate after it
+  (``_50241_``); the inverted clamp of Q is an inverter of an OR gate
+  (``_50328_``). The script takes the first of these that is wired on
+  Metal1 to Metal3.
+* The adapt enable's D comes from an OR-AND-invert gate whose AND side
+  holds the old value off a sample step, so on a step the new value is
+  low when either input of its OR side is high. Where that D is wired on
+  Metal1 to Metal3, either a multiplexer selects the old D or a tie low
+  under the clamp on a step (from an AND-OR-invert gate of the inverted
+  clamps and the inverted step), or a NOR takes the clamp on a step and
+  the inverted old D. The third form leaves the D alone: a NAND of the
+  inverted clamps gives either clamp, an AND-OR-invert gate with two
+  inputs on it and the third on one input of the OR side gives their NOR,
+  and the group's inverter, or its XOR with the other input moved to the
+  tie high, gives the OR, which that input then takes. The NAND comes from
+  the group nearest the clamps and the other two from the group nearest
+  the enable's gate, and the form with the shortest path from the clamps
+  to the enable is taken. Both outlines take the third form: the base
+  outline one group, 137 um of path, and the narrow outline one group
+  360 um from the enable's gate, since the groups beside that gate have
+  pins under revision 1's wiring and the enable's D is wired above
+  Metal3.
+* Address 0 is decoded by an inverter (``_30267_``), which drives one
+  input of bit 0's NOR of read terms (``_30268_``), so bit 0 reads 1 on
+  address 0. Bit 1's read data is set when its NOR of read terms
+  (``_30351_``) is low. A multiplexer on the decode, or on the decode's
+  inverse where the decode is wired above Metal3 (the narrow outline),
+  passes one of bit 1's terms off address 0 and a tie high on address 0.
+  Bit 0's NOR input takes a tie low where the decode may be rewired (the
+  base outline); otherwise a second multiplexer passes that NOR's output
+  off address 0 and a tie high on address 0.
 
 The synthesis names stand in both outlines, since the second outline
-reads the base's netlist. Where one free group lies within the spare reach
-(section 10.6) of bit 0's and bit 1's pins, the ``ID`` gates come from it,
-with an AND-OR-invert gate and a tie low as bit 0's NAND. In both outlines
-of the mended netlist the nearest such group stands farther, because the
-groups round the read logic have pins under revision 1's wiring, so each
-gate comes from the free group nearest its own pins. An inverse comes from
-the free spare nearest the pins that it feeds that serves as an inverter:
-an inverter, a NAND or AND-OR-invert gate with every input on the net, or
-an XOR gate whose other input stays on the group's tie high. The NAND of
-the decode takes the bits 4 to 7 term twice inverted: first a copy wired
-on Metal1 to Metal3 of its inverse where one exists (the base outline's),
-or else a spare beside the decoder's own gate, a NOR of drive strength 1,
-so that a spare gate and not that NOR drives the wire to the read logic;
-then a spare beside the NAND. The fix uses the spare gates of the
-following table.
+reads the base's netlist. The fix uses the spare gates of the following
+table.
 
-==================== ================================= ======================================
-Outline              Clamp                             ``ID``
-==================== ================================= ======================================
-Base                 ``aoi21``, ``mux2``               two ``nand2``, two ``aoi21`` as
-                                                       inverters, ``mux2``
-Narrow               ``aoi21``, ``nand2``, ``nor2``    three ``nand2``, one as an inverter
-                                                       beside the decoder, two ``aoi21`` as
-                                                       inverters, ``mux2``
-==================== ================================= ======================================
+==================== ===================================== ======================================
+Outline              Clamp                                 ``ID``
+==================== ===================================== ======================================
+Base                 ``nand2``, ``aoi21``, ``xor2`` as an  ``mux2``, and the same group's tie low
+                     inverter                              for bit 0
+Narrow               ``nand2``, ``aoi21``, ``inv``         two ``mux2``
+==================== ===================================== ======================================
+
+The scripts of the earlier recipe for the netlist before the capture mend
+(runs 014 and 015) are kept in ``eco/retired/`` and are not built; they
+run at commit d02613d as ``flow/scripts/eco.tcl`` and
+``flow/scripts/eco_finish.tcl``.
 
 The equivalence check of the routed netlist against the patched RTL runs
 in the ECO stage, and sign-off proves the netlist against the patched
@@ -1109,26 +1116,24 @@ special wiring, shape by shape, with Metal3 as the top layer. Their wiring
 is then spliced into the patched DEF.
 
 The nets that the fix reroutes are counted in the following table. The
-bound on ``nets_rerouted`` in each ECO configuration is the larger count,
-23, which the narrow outline's fix takes.
+bound on ``nets_rerouted`` in each ECO configuration stays 23, above the
+larger count, 17, which the narrow outline's fix takes.
 
 ===================================== ====== =========================================
 Change                                Nets   Nets
 ===================================== ====== =========================================
-Clamp into the adapt enable           8 or 9 Two inverted clamps, the inverted step
-                                             and the enable's old D, each with a pin
-                                             more; two new nets through the
-                                             multiplexer, three through the NOR; the
-                                             group's tie high and tie low
-``ID`` bits 0 and 1, base             12     The bits 0 to 3 decode, the inverted
-                                             bits 4 to 7 decode, bit 0's term and
-                                             the AND gate's old input; five new
-                                             nets; three tie nets of two groups
-``ID`` bits 0 and 1, narrow           14     The same with the bits 4 to 7 decode
-                                             itself, and six new nets, one for its
-                                             inverse beside the decoder; four tie
-                                             nets of four groups
-Total                                 20, 23
+Clamp into the adapt enable           8      Two inverted clamps and the enable's OR
+                                             input, each with a pin more or less;
+                                             three new nets; the group's tie high and
+                                             the tie low that the inverter or XOR
+                                             leaves
+``ID`` bits 0 and 1, base             5      The decode and bit 1's term; one new
+                                             net; the tie high and tie low of one
+                                             group
+``ID`` bits 0 and 1, narrow           9      The decode's inverse, bit 0's NOR output
+                                             and bit 1's term; two new nets; the tie
+                                             high and tie low of two groups
+Total                                 13, 17
 ===================================== ====== =========================================
 
 The fix changes five masks: Metal1, Via1, Metal2, Via2 and Metal3. The
@@ -1156,14 +1161,18 @@ decode NAND, and the NAND 111 fF on to bit 0's NAND, 6.0 ns from the NOR's
 input, and it missed setup by 0.136 ns at sign-off, where the flow read
 +0.430 ns (run 014). Inverting the term beside the NOR leaves the NOR a
 short wire, and a spare that drives the long one, in the recipe above.
-The flow's figures for the new paths of run 015 are given in the
-following table; sign-off's are in the runs record.
+The fix of the capture mend's netlist puts no gate of its own between the
+decode and the read logic. Its clamp path in the narrow outline still
+crosses 360 um to the enable's gate, which drives the enable's D back
+300 um, and it misses setup at sign-off. The flow's figures for the new
+paths of the layouts of commit 92c1487 are given in the following table;
+sign-off's are in the runs record.
 
 ============== ======================= ======================= ================
 Outline        Clamp path, setup       ``ID`` paths, setup     Hold, worst
 ============== ======================= ======================= ================
-Base           +1.630 ns               +1.829 ns               +0.434 ns
-Narrow         +1.207 ns               +1.438 ns               +0.421 ns
+Base           +1.051 ns               +3.168 ns               +0.576 ns
+Narrow         +0.092 ns               +2.384 ns               +0.721 ns
 ============== ======================= ======================= ================
 
 14.4 Hand-off
@@ -1339,14 +1348,15 @@ and does not hold it.
 
 Every level, revision 1 included, keeps back 0.55 of Metal2's tracks,
 since at 0.60 the first global route of each mended netlist left one edge
-one track over near (1300, 1180) um. Two settings of the second outline
-differ from revision 1. The lane taps at the tap master's pins left three
-edges one track over with each of five layer adjustments, so global
-placement targets a density of 0.50 instead of 0.55. The level also keeps
-cells off a 40 um band round the symbol delay line's north-west corner,
-where the wires between the tap master and the logic south of the north
-row turn round the macro. The first global route left one edge one track
-over there with no band, and one at the east end of a 30 um band.
+one track over near (1300, 1180) um. The lane taps at the tap master's
+pins left three edges one track over with each of five layer adjustments,
+so the second outline's low-power level places at a density of 0.50
+instead of 0.55. Both levels of the second outline keep cells off a 40 um
+band round the symbol delay line's north-west corner, where the wires
+between the tap master and the logic south of the north row turn round
+the macro. The first global route left one edge one track over there with
+no band in both levels, in the low-power level also at the east end of a
+30 um band.
 
 The tree is built through the gates, each gate placed with its flops, and
 timing is repaired as before, hold included. Cells are downsized only by
@@ -1363,7 +1373,8 @@ Gating lowers the average charge of a cycle but not the charge of the
 cycle in which the per-sample gates open, and the power patch moves the
 tap-write bus's switching into the cycle that writes a tap. The decap is
 therefore not reduced: the base keeps 3,500 pF, and the second outline
-fills every free row, which gives 3,452 pF.
+fills every free row, which gives 3,485 pF with the gaps closed to decap
+widths (section 11.1; 3,452 pF in run 011).
 
 The heaviest cycle of a sample period was estimated from the workload's
 activity in the sign-off power runs (``make heavy-cycle``). Each level's

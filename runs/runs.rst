@@ -20,7 +20,9 @@ the slack, the power and the drop with the record runs; their cell counts
 are those of the record runs, not read again from their reports. Run 012 built
 no layout and has no row; its record gives its bench, proof and sign-off
 runs. The narrow fix of run 014 was stopped after its slack check failed,
-so its hold, DRC and cell figures were not read.
+so its hold, DRC and cell figures were not read. Run 016's base level was
+killed before its slack check, and its narrow fix was taken through the
+slack check alone.
 
 ==== ========================== ======== ============ ======= ====== ====== ======== ===== ======= =====================
 Run  Stage reached              Commit   Cells        WNS     TNS    Hold   Overflow DRC   Area    Record
@@ -84,4 +86,7 @@ Run  Stage reached              Commit   Cells        WNS     TNS    Hold   Over
 015  Narrow fix, clean-checkout f807b4c  48,848       +0.899  0      +0.085 0        0     0.98    015-id-path-fix
 015  Base LP, clean-checkout    f807b4c  46,863       +0.977  0      +0.071 0        0     0.97    015-id-path-fix
 015  Narrow LP, clean-checkout  f807b4c  47,956       +0.965  0      +0.099 0        0     0.98    015-id-path-fix
+016  Narrow, clean-checkout run 91470af  48,897       +1.098  0      +0.076 0        0     0.99    016-capture-history
+016  Narrow LP, clean-checkout  91470af  47,605       +0.871  0      +0.068 0        0     0.98    016-capture-history
+016  Narrow fix, slack check    92c1487  -            -0.071  -0.071 -      0        -     0.99    016-capture-history
 ==== ========================== ======== ============ ======= ====== ====== ======== ===== ======= =====================
