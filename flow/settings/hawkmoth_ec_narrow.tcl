@@ -37,6 +37,11 @@ set utilization_target 55.5
 # edge one track over there
 set delay_line_north_corner 40.0
 
+# Repair placed a buffer in the 20 um gap between two north-row macros,
+# above their bodies and 366 um from any spare group, so the ends of each
+# narrow gap are closed out to the halos
+set close_gap_ends 1
+
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
