@@ -64,7 +64,7 @@ def main():
     args = parser.parse_args()
 
     with open(args.nets) as handle:
-        changed = [line.strip() for line in handle if line.strip()]
+        changed = [plain(line.strip()) for line in handle if line.strip()]
     with open(args.patched) as handle:
         patched = handle.readlines()
     with open(args.routed) as handle:

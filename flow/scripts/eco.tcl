@@ -514,8 +514,9 @@ set clamp_group [lsort -unique [concat $group [expr {$group eq $high_group ? $an
 # ID revision bits. The decode of address 0 (the inverter _30267_) drives
 # one input of bit 0's NOR of read terms, so bit 0 reads 1 there. Bit 1's
 # read data is set when its NOR of read terms is low. A multiplexer on the
-# decode, or on its inverse where the decode is wired higher, passes one of
-# bit 1's terms off address 0 and a tie high on address 0. Bit 0's NOR
+# decode, or on its inverse where the decode is wired higher, or on an
+# inverse built again from the decode's terms where both are, passes one
+# of bit 1's terms off address 0 and a tie high on address 0. Bit 0's NOR
 # input takes a tie low where the decode may be rewired; otherwise a second
 # multiplexer passes the NOR's output off address 0 and a tie high on
 # address 0.
@@ -537,7 +538,28 @@ if {[low_wired $address_0]} {
     set select     $not_address_0
     set select_pin _30267_/A
 } else {
-    stop_flow "eco: the decode of address 0 and its inverse are wired above Metal3"
+    # Both wired higher: the decode's inverse is built again from its
+    # terms, address bits 0 to 3 (the OR gate _30257_), bit 4 and bits 5 to
+    # 7 (the inputs of _30095_), by a NOR of the first two and an
+    # AND-OR-invert gate with the third and a tie low
+    set terms [list _30257_/X _30095_/A_N _30095_/B]
+    foreach pin $terms {
+        if {![low_wired [pin_net $pin]]} {
+            stop_flow "eco: the decode of address 0, its inverse and its term at $pin are wired above Metal3"
+        }
+    }
+    set group    [nearest_group {nor2 aoi21} $terms]
+    set low_bits [new_net eco_address_low_bits]
+    set select   [new_net eco_not_address_0]
+    join_pin ${group}_nor2/A   [pin_net _30257_/X]
+    join_pin ${group}_nor2/B   [pin_net _30095_/A_N]
+    join_pin ${group}_nor2/Y   $low_bits
+    join_pin ${group}_aoi21/A1 $low_bits
+    join_pin ${group}_aoi21/A2 [pin_net _30095_/B]
+    join_pin ${group}_aoi21/B1 [pin_net ${group}_tie_lo0/L_LO]
+    join_pin ${group}_aoi21/Y  $select
+    set select_pin ${group}_aoi21/Y
+    set decode_group $group
 }
 
 # A multiplexer that gives a net off address 0 and a tie high on address 0
@@ -566,6 +588,9 @@ proc beyond_reach {iterm pin} {
 
 set mux_group [address_0_high $read_term $read_pin eco_id_bit_1]
 set id_group  [list $mux_group]
+if {[info exists decode_group]} {
+    lappend id_group $decode_group
+}
 if {$select eq $address_0} {
     # The multiplexer's group gives bit 0 its tie where the tie stands
     # within the spare reach, and otherwise the nearest group with a free
