@@ -73,6 +73,14 @@ proc wire_layers {net} {
 # its old wiring must lie on those layers alone
 set kept_layers {Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2}
 
+# A net that the fix gives one more load must stay within the cell
+# library's fanout limit
+set max_fanout 8
+
+proc has_load_room {net} {
+    return [expr {[llength [$net getITerms]] - 1 < $::max_fanout}]
+}
+
 proc low_wired {net} {
     foreach layer [wire_layers $net] {
         if {$layer in $::kept_layers} { return 0 }
@@ -151,7 +159,7 @@ proc low_wired_copy {pin inverted {required 1}} {
     set ranked {}
     foreach entry [signal_copies [pin_net $pin]] {
         lassign $entry net polarity
-        if {$polarity != $inverted || ![low_wired $net]} continue
+        if {$polarity != $inverted || ![low_wired $net] || ![has_load_room $net]} continue
         set driver [net_driver $net]
         if {$driver ne "NULL" && [repeater_kind [$driver getInst]] ne ""} {
             lassign [pin_place $driver] x y
@@ -170,10 +178,11 @@ proc low_wired_copy {pin inverted {required 1}} {
     return [lindex [lsort -real -index 0 $ranked] 0 1]
 }
 
-# The first of equivalent input pins whose net is wired below Via3
+# The first of equivalent input pins whose net is wired below Via3 and can
+# take a load more
 proc low_wired_pin {pins} {
     foreach pin $pins {
-        if {[low_wired [pin_net $pin]]} { return $pin }
+        if {[low_wired [pin_net $pin]] && [has_load_room [pin_net $pin]]} { return $pin }
     }
     stop_flow "eco: every net of $pins is wired above Metal3"
 }
