@@ -892,8 +892,8 @@ by its gap's remainder after repair, at most three sites (1.44 um), and
 never into a blockage or across a region's edge, and after the decap step
 it places the decap of each gap between two cells again, with as many
 7-site cells as give the most capacitance, up to the target. The second
-outline then takes the full 3,500 pF, and its low-power level 3,485 pF
-(commit 9263f9a's layouts).
+outline then takes 3,498 pF, 0.06% short, and its low-power level
+3,485 pF.
 
 12 Timing budget
 ================
@@ -1054,20 +1054,23 @@ script takes the gates below by name and their nets by query:
   tie high, gives the OR, which that input then takes. The NAND comes from
   the group nearest the clamps and the other two from the group nearest
   the enable's gate, and the form with the shortest path from the clamps
-  to the enable is taken. Both outlines take the third form: the base
-  outline one group, 137 um of path, and the narrow outline one group
-  360 um from the enable's gate, since the groups beside that gate have
-  pins under revision 1's wiring and the enable's D is wired above
-  Metal3.
+  to the enable is taken. The base outline takes the third form, one
+  group and 137 um of path, and the narrow outline the multiplexer, 138 um
+  of path.
 * Address 0 is decoded by an inverter (``_30267_``), which drives one
   input of bit 0's NOR of read terms (``_30268_``), so bit 0 reads 1 on
   address 0. Bit 1's read data is set when its NOR of read terms
   (``_30351_``) is low. A multiplexer on the decode, or on the decode's
   inverse where the decode is wired above Metal3 (the narrow outline),
   passes one of bit 1's terms off address 0 and a tie high on address 0.
-  Bit 0's NOR input takes a tie low where the decode may be rewired (the
-  base outline); otherwise a second multiplexer passes that NOR's output
-  off address 0 and a tie high on address 0.
+  Where both the decode and its inverse are wired above Metal3 (the
+  narrow outline), the inverse is built again from the decode's terms,
+  address bits 0 to 3 (the OR gate ``_30257_``), bit 4 and bits 5 to 7
+  (the inputs of ``_30095_``), by a NOR of the first two and an
+  AND-OR-invert gate of its output, the third and a tie low. Bit 0's NOR
+  input takes a tie low where the decode may be rewired (the base
+  outline); otherwise a second multiplexer passes that NOR's output off
+  address 0 and a tie high on address 0.
 
 The synthesis names stand in both outlines, since the second outline
 reads the base's netlist. The fix uses the spare gates of the following
@@ -1078,7 +1081,8 @@ Outline              Clamp                                 ``ID``
 ==================== ===================================== ======================================
 Base                 ``nand2``, ``aoi21``, ``xor2`` as an  ``mux2``, and the same group's tie low
                      inverter                              for bit 0
-Narrow               ``nand2``, ``aoi21``, ``inv``         two ``mux2``
+Narrow               ``aoi21``, ``mux2``                   ``nor2`` and ``aoi21`` for the decode's
+                                                           inverse, two ``mux2``
 ==================== ===================================== ======================================
 
 The scripts of the earlier recipe for the netlist before the capture mend
@@ -1117,23 +1121,26 @@ is then spliced into the patched DEF.
 
 The nets that the fix reroutes are counted in the following table. The
 bound on ``nets_rerouted`` in each ECO configuration stays 23, above the
-larger count, 17, which the narrow outline's fix takes.
+larger count, 21, which the narrow outline's fix takes.
 
 ===================================== ====== =========================================
 Change                                Nets   Nets
 ===================================== ====== =========================================
-Clamp into the adapt enable           8      Two inverted clamps and the enable's OR
+Clamp, base                           8      Two inverted clamps and the enable's OR
                                              input, each with a pin more or less;
                                              three new nets; the group's tie high and
-                                             the tie low that the inverter or XOR
-                                             leaves
+                                             the tie low that the XOR leaves
+Clamp, narrow                         8      Two inverted clamps, the inverted step
+                                             and the enable's old D; two new nets;
+                                             the group's tie high and tie low
 ``ID`` bits 0 and 1, base             5      The decode and bit 1's term; one new
                                              net; the tie high and tie low of one
                                              group
-``ID`` bits 0 and 1, narrow           9      The decode's inverse, bit 0's NOR output
-                                             and bit 1's term; two new nets; the tie
-                                             high and tie low of two groups
-Total                                 13, 17
+``ID`` bits 0 and 1, narrow           13     The three terms of the decode, bit 0's
+                                             NOR output and bit 1's term; four new
+                                             nets; the tie high and tie low of two
+                                             groups
+Total                                 13, 21
 ===================================== ====== =========================================
 
 The fix changes five masks: Metal1, Via1, Metal2, Via2 and Metal3. The
@@ -1161,18 +1168,19 @@ decode NAND, and the NAND 111 fF on to bit 0's NAND, 6.0 ns from the NOR's
 input, and it missed setup by 0.136 ns at sign-off, where the flow read
 +0.430 ns (run 014). Inverting the term beside the NOR leaves the NOR a
 short wire, and a spare that drives the long one, in the recipe above.
-The fix of the capture mend's netlist puts no gate of its own between the
-decode and the read logic. Its clamp path in the narrow outline still
-crosses 360 um to the enable's gate, which drives the enable's D back
-300 um, and it misses setup at sign-off. The flow's figures for the new
-paths of the layouts of commit 92c1487 are given in the following table;
-sign-off's are in the runs record.
+The fix of the capture mend's netlist puts at most two spare gates
+between the address register and the read logic, beside their pins. In a
+narrow layout of the mended netlist without the gap ends closed, the
+enable's gate stood 300 um from the clamps with its D wired above Metal3,
+and the third form's path missed setup by 0.071 ns at sign-off (run 016).
+The flow's figures for the new paths of the layouts that are delivered
+are given in the following table; sign-off's are in the runs record.
 
 ============== ======================= ======================= ================
 Outline        Clamp path, setup       ``ID`` paths, setup     Hold, worst
 ============== ======================= ======================= ================
 Base           +1.051 ns               +3.168 ns               +0.576 ns
-Narrow         +0.092 ns               +2.384 ns               +0.721 ns
+Narrow         +1.372 ns               +1.605 ns               +0.437 ns
 ============== ======================= ======================= ================
 
 14.4 Hand-off
@@ -1356,7 +1364,9 @@ band round the symbol delay line's north-west corner, where the wires
 between the tap master and the logic south of the north row turn round
 the macro. The first global route left one edge one track over there with
 no band in both levels, in the low-power level also at the east end of a
-30 um band.
+30 um band. Both also close the ends of each narrow gap between macros
+out to the halos, since repair placed a buffer in the 20 um gap between
+two north-row macros, 366 um from any spare group.
 
 The tree is built through the gates, each gate placed with its flops, and
 timing is repaired as before, hold included. Cells are downsized only by

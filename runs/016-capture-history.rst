@@ -95,6 +95,38 @@ Level                       Setup   Hold   Power    Drop   Size   Mutants
 ``hawkmoth_ec_narrow_lp``   +0.871  +0.068 34.73 mW 0.084% 36,203 27/30 19/20
 =========================== ======= ====== ======== ====== ====== ============
 
-Not done in this run: sign-off of ``hawkmoth_ec``, ``hawkmoth_ec_lp`` and
-both fixes, one ``make signoff`` of all six levels, and the dip estimates
-of plan section 15.6 on the new layouts.
+After the run
+-------------
+
+CI on commit cec1977 failed the floorplan check of the placed narrow
+outline: repair had put a buffer in the 20 um gap between two north-row
+macros, 366 um from any spare group. The narrow outline now closes the
+ends of those gaps as its low-power level does (commit 2eec821). Its new
+layout holds 3,498 pF of decap and passes its floorplan check. Its fix
+then found both the decode of address 0 and its inverse wired above
+Metal3, so the recipe builds the inverse again from the decode's terms
+(commit c3041d4). The enable's D is wired low in this layout, so the
+clamp takes the multiplexer form. Sign-off's slack check then passed, but
+its electrical check failed fanout at every corner: the inverted step
+copy that the fix loaded drove 9 pins, one over the library's 8. The fix
+now skips such nets (commit f33557d). The table gives the checks of each
+fix's layout made alone.
+
+=================================== ============== ============== ============== ============
+Fix                                 Final stage    Sign-off slack Electrical     Equivalence
+=================================== ============== ============== ============== ============
+Narrow, layout of 91470af           +0.092 ns      -0.071 ns      pass           EQUIVALENT
+Narrow, c3041d4 (multiplexer)       +1.371 ns      pass           fanout 9 of 8  EQUIVALENT
+Narrow, f33557d                     +1.372 ns      +1.065 ns      pass           EQUIVALENT
+Base, 92c1487 and later             +1.051 ns      +0.978 ns      pass           EQUIVALENT
+=================================== ============== ============== ============== ============
+
+Sign-off's slack figures are the worst path of each level at the slow
+corner. In the narrow fix that is a path of the canceller, and the clamp
+path reads +1.313 ns; in the base fix the clamp path is the worst. Hold
+reads +0.091 ns and +0.057 ns at the fast corner. The clock checks of
+these runs were not waited for.
+
+Not done: sign-off of ``hawkmoth_ec``, ``hawkmoth_ec_lp`` and both fixes
+as whole levels, one ``make signoff`` of all six levels, and the dip
+estimates of plan section 15.6 on the new layouts.
