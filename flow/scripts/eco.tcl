@@ -553,8 +553,8 @@ if {[low_wired $address_0]} {
     # AND-OR-invert gate with the third and a tie low
     set terms [list _30257_/X _30095_/A_N _30095_/B]
     foreach pin $terms {
-        if {![low_wired [pin_net $pin]]} {
-            stop_flow "eco: the decode of address 0, its inverse and its term at $pin are wired above Metal3"
+        if {![low_wired [pin_net $pin]] || ![has_load_room [pin_net $pin]]} {
+            stop_flow "eco: the decode of address 0, its inverse and its term at $pin are wired above Metal3 or full"
         }
     }
     set group    [nearest_group {nor2 aoi21} $terms]
