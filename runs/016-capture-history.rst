@@ -127,6 +127,13 @@ path reads +1.313 ns; in the base fix the clamp path is the worst. Hold
 reads +0.091 ns and +0.057 ns at the fast corner. The clock checks of
 these runs were not waited for.
 
-Not done: sign-off of ``hawkmoth_ec``, ``hawkmoth_ec_lp`` and both fixes
-as whole levels, one ``make signoff`` of all six levels, and the dip
-estimates of plan section 15.6 on the new layouts.
+A second run, ``make signoff SIGNOFF_ARGS=--record`` with three levels
+from a clean checkout of commit cdcd894, signed off ``hawkmoth_ec``
+(+1.284 ns, +0.057 ns, 47.13 mW) and ``hawkmoth_ec_narrow_eco1`` (+1.065
+ns, +0.091 ns, 46.09 mW) in SIGNOFF PASS. ``hawkmoth_ec_lp`` had not
+finished when the session ended, and the run's ``runs/signoff.csv`` was
+not taken into the repository.
+
+Not done: sign-off of ``hawkmoth_ec_lp`` and ``hawkmoth_ec_eco1`` as whole
+levels, one ``make signoff`` of all six levels, and the dip estimates of
+plan section 15.6 on the new layouts.
