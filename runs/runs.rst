@@ -91,6 +91,6 @@ Run  Stage reached              Commit   Cells        WNS     TNS    Hold   Over
 016  Narrow fix, slack check    92c1487  -            -0.071  -0.071 -      0        -     0.99    016-capture-history
 016  Base fix, slack check      f33557d  -            +0.978  0      +0.057 0        -     0.98    016-capture-history
 016  Narrow fix, slack check    f33557d  -            +1.065  0      +0.091 0        -     0.99    016-capture-history
-016  Base, second clean run    cdcd894  -            +1.284  0      +0.057 0        0     0.98    016-capture-history
-016  Narrow fix, second run    cdcd894  -            +1.065  0      +0.091 0        0     0.99    016-capture-history
+016  Base, second clean run     cdcd894  -            +1.284  0      +0.057 0        0     0.98    016-capture-history
+016  Narrow fix, second run     cdcd894  -            +1.065  0      +0.091 0        0     0.99    016-capture-history
 ==== ========================== ======== ============ ======= ====== ====== ======== ===== ======= =====================
